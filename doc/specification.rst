@@ -22,8 +22,8 @@ Parameters
      - value
      - meaning
    * - ``BANKS``
-     - 8 (6 to 8 allowed)
-     - bank partitions, in two rows of ``BANKS/2``
+     - 8 (6 allowed)
+     - bank partitions, in two rows of ``BANKS/2``, so the count is even
    * - cells per bank
      - 256
      - fixed at every bank count
@@ -302,7 +302,11 @@ Allocation and ingress credits
 The allocator keeps, for each bank, a cache of up to eight free indices,
 counting pops in flight. Each row pops at most one index per cycle, from the
 bank of that row whose cache, counting pops in flight, is lowest and below
-eight.
+eight, with ties to the lower position. A bank whose last pop came back empty
+is passed over while another bank of its row can take a pop, until a read of
+it is granted or it returns an index. Without that rule a bank with an empty
+free list stays lowest and takes most of its row's pops, and three exhausted
+banks in one row held the slice to 0.18 cells per cycle in a directed test.
 
 Each accepted cell goes into a bank whose cache is not empty and which is not
 the bank of the read granted in the same cycle. Among those, the bank with
@@ -542,7 +546,8 @@ Registers, all 32 bits:
      - ``DROPS``
      - read
      - 0
-     - bits 15:0 cells dropped at ingress, 31:16 packets stomped
+     - bits 15:0 cells dropped at ingress, 31:16 packets stomped by
+       framing or underrun (uncorrectable reads count in ``ECC_ERRORS``)
    * - 0x05
      - ``ECC_ERRORS``
      - read
