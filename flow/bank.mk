@@ -1,0 +1,151 @@
+BANK := $(BUILD)/sbuf_bank
+BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sbuf_bank.json"))["files"]))')
+BANK_SDC := constraints/sbuf_bank_func.sdc constraints/sbuf_bank_shift.sdc
+
+# Synthesis reads only the clock period from the SDC.
+BANK_PERIOD := $(shell grep -m1 '^set clk_period' constraints/sbuf_bank_func.sdc)
+
+# DFFHQx4 has no scan twin, and the platform sets this list itself, so it
+# is given on the command line of the synthesis make.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/bank/config.mk \
+	WORK_HOME=$(CURDIR)/$(BANK)/orfs \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(BANK_DONT_USE)'
+BANK_ORFS_RESULTS := $(BANK)/orfs/results/asap7/sbuf_bank/base
+BANK_ORFS_REPORTS := $(BANK)/orfs/reports/asap7/sbuf_bank/base
+
+export BANK_BUILD := $(BANK)
+export BANK_DONT_USE
+
+# runs one openroad stage of the bank: $(call bank_stage,SCRIPT)
+define bank_stage
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	/usr/bin/time -f '$(1): %e s' openroad -exit -no_init -no_splash \
+		-threads $(THREADS) -log $(BANK)/logs/$(1).log flow/bank/$(1).tcl > /dev/null
+endef
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-place \
+	bank-abstract bank-views bank-image ci-bank check-floorplan check-floorplan-bad \
+	signoff-bank-early clean-bank
+
+# synthesis
+$(BANK)/synth.hash: FORCE
+	$(call stamp,$(BANK_RTL) flow/bank/config.mk,$(BANK_PERIOD) $(BANK_DONT_USE) $(TOOL_VERSIONS))
+
+$(BANK)/synth.v: $(BANK)/synth.hash
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	$(BANK_ORFS) do-yosys-canonicalize > $(BANK)/logs/synth.log 2>&1
+	/usr/bin/time -f 'synth: %e s' $(BANK_ORFS) do-yosys >> $(BANK)/logs/synth.log 2>&1
+	cp $(BANK_ORFS_REPORTS)/synth_stat.txt $(BANK)/reports/synth_stat.txt
+	cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $@
+
+bank-synth: $(BANK)/synth.v
+
+# floorplan: outline, macros, keep-outs, taps
+$(BANK)/floorplan.hash: $(BANK)/synth.hash FORCE
+	$(call stamp,$(BANK)/synth.hash flow/bank/setup.tcl flow/bank/floorplan.tcl $(BANK_SDC),$(TOOL_VERSIONS))
+
+$(BANK)/floorplan.odb: $(BANK)/floorplan.hash | $(BANK)/synth.v
+	$(call bank_stage,floorplan)
+
+bank-floorplan: $(BANK)/floorplan.odb
+
+# power grid and pins
+$(BANK)/pdn.hash: $(BANK)/floorplan.hash FORCE
+	$(call stamp,$(BANK)/floorplan.hash flow/bank/setup.tcl flow/bank/pdn.tcl,)
+
+$(BANK)/pdn.odb: $(BANK)/pdn.hash | $(BANK)/floorplan.odb
+	$(call bank_stage,pdn)
+
+bank-pdn: $(BANK)/pdn.odb
+
+# scan flip-flops
+$(BANK)/scan.hash: $(BANK)/pdn.hash FORCE
+	$(call stamp,$(BANK)/pdn.hash flow/bank/setup.tcl flow/bank/scan.tcl,)
+
+$(BANK)/scan.odb: $(BANK)/scan.hash | $(BANK)/pdn.odb
+	$(call bank_stage,scan)
+
+bank-scan: $(BANK)/scan.odb
+
+# global placement and chain stitching
+$(BANK)/global_place.hash: $(BANK)/scan.hash FORCE
+	$(call stamp,$(BANK)/scan.hash flow/bank/setup.tcl flow/bank/global_place.tcl,$(THREADS))
+
+$(BANK)/global_place.odb: $(BANK)/global_place.hash | $(BANK)/scan.odb
+	$(call bank_stage,global_place)
+
+bank-global-place: $(BANK)/global_place.odb
+
+# repair and detailed placement
+$(BANK)/place.hash: $(BANK)/global_place.hash FORCE
+	$(call stamp,$(BANK)/global_place.hash flow/bank/setup.tcl flow/bank/place.tcl,)
+
+$(BANK)/place.odb: $(BANK)/place.hash | $(BANK)/global_place.odb
+	$(call bank_stage,place)
+
+bank-place: $(BANK)/place.odb
+
+# abstract for the slice floorplan
+$(BANK)/abstract.hash: $(BANK)/pdn.hash FORCE
+	$(call stamp,$(BANK)/pdn.hash flow/bank/abstract.tcl,)
+
+$(BANK)/sbuf_bank.lef: $(BANK)/abstract.hash | $(BANK)/pdn.odb
+	$(call bank_stage,abstract)
+
+bank-abstract: $(BANK)/sbuf_bank.lef
+
+# timing views, one corner a session
+BANK_VIEW_SOURCE ?= place
+$(BANK)/views.hash: $(BANK)/$(BANK_VIEW_SOURCE).hash FORCE
+	$(call stamp,$(BANK)/$(BANK_VIEW_SOURCE).hash flow/bank/setup.tcl flow/bank/views.tcl,$(BANK_VIEW_SOURCE))
+
+$(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_fast.lib &: $(BANK)/views.hash | $(BANK)/$(BANK_VIEW_SOURCE).odb
+	@mkdir -p $(BANK)/logs
+	for corner in slow fast; do \
+		BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEW_CORNER=$$corner \
+		/usr/bin/time -f "views $$corner: %e s" openroad -exit -no_init -no_splash \
+			-threads $(THREADS) -log $(BANK)/logs/views_$$corner.log flow/bank/views.tcl > /dev/null; \
+	done
+
+bank-views: $(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_fast.lib
+
+# layout picture
+runs/sbuf_bank_place.png: $(BANK)/place.hash flow/bank/image.tcl flow/bank/image.py | $(BANK)/place.odb
+	$(call bank_stage,image)
+	klayout -zz -rd source=$(BANK)/place.def -rd image=$@ -r flow/bank/image.py
+
+bank-image: runs/sbuf_bank_place.png
+
+# floorplan and scan targets
+BANK_CHECK_DB ?= $(BANK)/place.odb
+check-floorplan: $(BANK_CHECK_DB)
+	CHECK_DB=$(BANK_CHECK_DB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The checker must fail on the damaged copy that the case describes, and on
+# each of its three faults: a turned macro, a moved pin and a cut chain.
+check-floorplan-bad: $(BANK)/global_place.odb
+	@mkdir -p $(BANK)/reports
+	CHECK_DB=$(BANK)/global_place.odb CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+		> $(BANK)/reports/check_floorplan_bad.txt 2>&1 || true
+	@grep -E '^(FAILED|skipped)' $(BANK)/reports/check_floorplan_bad.txt || true
+	@grep -q '^check_floorplan: [0-9]* failed' $(BANK)/reports/check_floorplan_bad.txt
+	@grep -q '^FAILED  array orientations' $(BANK)/reports/check_floorplan_bad.txt
+	@grep -q '^FAILED  each east pin' $(BANK)/reports/check_floorplan_bad.txt
+	@grep -q '^FAILED  chain [0-9]*: [0-9]* flip-flops, from .* to a fork or a break' $(BANK)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan failed on tests/cases/floorplan_bad.tcl, as it must"
+
+signoff-bank-early: $(BANK)/global_place.odb
+	signoff run signoff/sbuf_bank.toml --early $(BANK)/global_place.odb --out $(BUILD)/signoff/sbuf_bank.early
+
+ci-bank: $(BANK)/global_place.odb
+	$(MAKE) --no-print-directory check-floorplan BANK_CHECK_DB=$(BANK)/global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory signoff-bank-early
+
+clean-bank:
+	rm -rf $(BANK)

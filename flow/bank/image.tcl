@@ -1,0 +1,3 @@
+source flow/bank/setup.tcl
+read_db $build/place.odb
+write_def $build/place.def
