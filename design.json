@@ -19,6 +19,7 @@
     "rtl/sbuf_framing.sv",
     "rtl/sbuf_scheduler.sv",
     "rtl/sbuf_unicast_queue.sv",
+    "rtl/sbuf_multicast_queue.sv",
     "rtl/sbuf_queue_manager.sv",
     "rtl/sbuf_ingress.sv",
     "rtl/sbuf_allocator.sv",
@@ -32,17 +33,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["sbuf_bank", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "sbuf_bank",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": null,
-  "goal": {"figure": "bench_egress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_egress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,38 @@
+source flow/slice/setup.tcl
+read_db $build/2_1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and local straps for the top's own cells
+define_pdn_grid -name slice -voltage_domains CORE
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# straps over the banks, and the mesh under the bumps
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+# Cuts between M6 and M7 go 78 nm apart and those between M8 and M9 114 nm,
+# because pdngen's default arrays break the deck's via spacing there.
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
+add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
+
+# bank supply pins on M6
+define_pdn_grid -name bank -macro -cells sbuf_bank -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build/2_2_pdn.odb

@@ -1,0 +1,170 @@
+source flow/slice/setup.tcl
+source flow/slice/cells.tcl
+read_slice 2_3_scan
+
+# scan_en is left free here, so that its net is buffered and the shift paths
+# are timed and repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global placement, pins, global placement
+# The die is large for the top's cells, so the bins are set coarser than the
+# placer's own choice of half a million.
+global_placement -skip_io -density 0.6 -bin_grid_count 256
+source flow/slice/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5
+global_placement -density 0.6 -bin_grid_count 256 -timing_driven
+
+# scan chains, stitched by location
+# Nine chains take the core flops in bands from north to south, and one takes
+# the ring flops. Within a band the chain snakes across 5 um strips. No chain
+# ends on a synchroniser's first stage, whose only load must be the second.
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  set clock [get_name [lindex $clocks 0]]
+  set box [$inst getBBox]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$clock eq "clk"} {
+    lappend core_flops $entry
+  } elseif {$clock eq "ring_clk"} {
+    lappend ring_flops $entry
+  } else {
+    error "[$inst getName] has no clock"
+  }
+}
+
+proc snake {flops} {
+  set strip [ord::microns_to_dbu 5.0]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {-$y / $strip}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+# The RTL ties the scan outputs low, through a tie cell and maybe a buffer.
+# Once the port is taken off, the cells that drove nothing else go too.
+proc sweep {net} {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { sweep $input }
+  }
+}
+
+proc stitch {chain flops} {
+  set block [ord::get_db_block]
+  if {![llength $flops]} {
+    error "scan chain $chain has no flops"
+  }
+  set last [llength $flops]
+  while {[incr last -1] > 0 && [string match *sync* [[lindex $flops $last] getName]]} {}
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  sweep $tied
+  $port connect $net
+  puts [format "scan chain %d: %d flops" $chain [llength $flops]]
+}
+
+set core_flops [lsort -real -decreasing -index 2 $core_flops]
+set core_chains 9
+set length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  stitch $chain [snake [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+}
+stitch 9 [snake $ring_flops]
+
+# port buffers and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set cells [count_cells [lmap inst [$block getInsts] { [$inst getMaster] getName }]]
+set total [dict get $cells total]
+if {[dict get $cells SL] > 0.28 * $total} {
+  puts "Warning: SLVT is [format %.1f [expr {100.0 * [dict get $cells SL] / $total}]]% of the cells"
+}
+
+# utilisation west of the banks, over the rows of the column and west channel
+set column_edge [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_edge [expr {min($column_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] < $column_edge} {
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+}
+set used 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [$box xMax] > $column_edge} continue
+  set used [expr {$used + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+}
+puts [format "west of the banks: %.0f um2 of cells and taps in %.0f um2 of rows, %.1f%%" \
+  $used $row_area [expr {100.0 * $used / $row_area}]]
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_place_drv.rpt
+set file [open $build/reports/3_place_drv.rpt]
+puts "slew, capacitance and fanout violations: [regexp -all {VIOLATED} [read $file]]"
+close $file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/3_place_setup.rpt
+foreach group {clk ring_clk} {
+  puts "worst paths to $group:"
+  report_checks -path_delay max -to [get_clocks $group] -group_path_count 3 -format end
+}
+
+write_db $build/3_place.odb
