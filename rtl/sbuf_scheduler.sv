@@ -1,0 +1,452 @@
+module sbuf_scheduler
+  import sbuf_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+
+  // head in turn of every source, port p candidate c at index 8p+c
+  input  logic [8*PORTS-1:0]                          source_valid,
+  input  logic [8*PORTS-1:0]                          source_pending,
+  input  logic [8*PORTS-1:0]                          source_start,
+  input  logic [8*PORTS-1:0]                          source_eop,
+  input  logic [8*PORTS-1:0]                          source_last,
+  input  logic [8*PORTS-1:0]                          source_turn,
+  input  logic [8*PORTS-1:0]                          source_open,
+  input  logic [8*PORTS-1:0]                          source_ready,
+  input  logic [8*PORTS-1:0]                          source_wait,
+  input  logic [8*PORTS-1:0][POINTER_BITS-1:0]        source_pointer,
+
+  // next-pointer read that lands in the next cycle
+  input  logic                                        coming_valid,
+  input  logic [4:0]                                  coming_source,
+  input  logic                                        coming_list,
+
+  // next-pointer response landing in this cycle
+  input  logic                                        np_valid,
+  input  logic [POINTER_BITS-1:0]                     arrival_pointer,
+  input  logic                                        arrival_start,
+  input  logic                                        arrival_eop,
+  input  logic                                        arrival_last,
+
+  input  logic [PORTS-1:0]                            port_credit,
+  input  logic [31:0]                                 quantum,
+  input  logic [15:0]                                 underrun_limit,
+
+  // low bits of the length in the returned header
+  input  logic                                        rt_valid,
+  input  logic [5:0]                                  rt_length,
+
+  output logic                                        gr_valid,
+  output logic                                        gr_stomp,
+  output logic [1:0]                                  gr_port,
+  output logic [POINTER_BITS-1:0]                     gr_pointer,
+  output logic                                        gr_next,
+  output logic [4:0]                                  gr_source,
+  output logic                                        gr_list,
+  output logic                                        gr_end,
+
+  // underrun stomp issued by port p, and the class of every port's candidate
+  output logic [PORTS-1:0]                            underrun_port,
+  output logic [PORTS-1:0][1:0]                       candidate_class
+);
+
+  localparam int CANDIDATES = 8;
+  localparam int SOURCES = CANDIDATES * PORTS;
+  localparam int DEFICIT_BITS = 16;
+
+  // per-candidate state is indexed like the sources
+  logic [PORTS-1:0]                      busy;
+  logic [PORTS-1:0]                      hold;
+  logic [SOURCES-1:0]                    candidate;
+  logic [SOURCES-1:0][DEFICIT_BITS-1:0]  deficit;
+  logic [SOURCES-1:0]                    positive;
+  logic [PORTS-1:0][15:0]                timer;
+  logic [PORTS-1:0]                      expired;
+  logic [1:0]                            first_port;
+
+  // view of each port's current candidate
+  logic [PORTS-1:0]                      view_valid;
+  logic [PORTS-1:0]                      view_pending;
+  logic [PORTS-1:0]                      view_arriving;
+  logic [PORTS-1:0]                      view_start;
+  logic [PORTS-1:0]                      view_eop;
+  logic [PORTS-1:0]                      view_last;
+  logic [PORTS-1:0]                      view_turn;
+  logic [PORTS-1:0]                      view_open;
+  logic [PORTS-1:0]                      view_ready;
+  logic [PORTS-1:0]                      view_wait;
+  logic [PORTS-1:0]                      view_positive;
+  logic [PORTS-1:0][POINTER_BITS-1:0]    view_pointer;
+  logic [PORTS-1:0][2:0]                 view_index;
+
+  always_comb begin
+    view_valid = '0;
+    view_pending = '0;
+    view_start = '0;
+    view_eop = '0;
+    view_last = '0;
+    view_turn = '0;
+    view_open = '0;
+    view_ready = '0;
+    view_wait = '0;
+    view_positive = '0;
+    view_pointer = '0;
+    view_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (candidate[8*p+c]) begin
+          view_valid[p] = view_valid[p] | source_valid[8*p+c];
+          view_pending[p] = view_pending[p] | source_pending[8*p+c];
+          view_start[p] = view_start[p] | source_start[8*p+c];
+          view_eop[p] = view_eop[p] | source_eop[8*p+c];
+          view_last[p] = view_last[p] | source_last[8*p+c];
+          view_turn[p] = view_turn[p] | source_turn[8*p+c];
+          view_open[p] = view_open[p] | source_open[8*p+c];
+          view_ready[p] = view_ready[p] | source_ready[8*p+c];
+          view_wait[p] = view_wait[p] | source_wait[8*p+c];
+          view_positive[p] = view_positive[p] | positive[8*p+c];
+          view_pointer[p] = view_pointer[p] | source_pointer[8*p+c];
+          view_index[p] = view_index[p] | 3'(c);
+        end
+      end
+    end
+  end
+
+  // match the landing response one cycle early. A port's candidate and turn
+  // change only before a cycle in which the port rests, so the match holds.
+  logic [PORTS-1:0] arriving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        arriving[p] <= coming_valid & (coming_source == {2'(p), view_index[p]}) & (coming_list == view_turn[p]);
+      end
+    end
+  end
+
+  assign view_arriving = arriving & {PORTS{np_valid}};
+
+  // port requests
+  logic [PORTS-1:0]                   cell_available;
+  logic [PORTS-1:0]                   next_is_start;
+  logic [PORTS-1:0]                   list_empty;
+  logic [PORTS-1:0]                   request;
+  logic [PORTS-1:0]                   stomp_choice;
+  logic [PORTS-1:0]                   underrun_choice;
+  logic [PORTS-1:0]                   end_choice;
+  logic [PORTS-1:0]                   last_choice;
+  logic [PORTS-1:0][POINTER_BITS-1:0] pointer_choice;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      cell_available[p] = (view_valid[p] & ~view_start[p]) | (view_arriving[p] & ~arrival_start);
+      next_is_start[p] = (view_valid[p] & view_start[p]) | (view_arriving[p] & arrival_start);
+      list_empty[p] = ~view_valid[p] & ~view_pending[p];
+
+      if (busy[p]) begin
+        request[p] = cell_available[p] | next_is_start[p] | (list_empty[p] & (~view_open[p] | expired[p]));
+      end else begin
+        request[p] = view_positive[p] & (view_ready[p] | (view_wait[p] & view_arriving[p] & arrival_start));
+      end
+      request[p] = request[p] & port_credit[p] & ~hold[p];
+
+      stomp_choice[p] = busy[p] & ~cell_available[p];
+      underrun_choice[p] = list_empty[p] & view_open[p];
+      end_choice[p] = view_arriving[p] ? arrival_eop : view_eop[p];
+      last_choice[p] = view_arriving[p] ? arrival_last : view_last[p];
+      pointer_choice[p] = view_arriving[p] ? arrival_pointer : view_pointer[p];
+    end
+  end
+
+  // port round robin
+  logic [PORTS-1:0] select;
+  logic             found;
+
+  always_comb begin
+    select = '0;
+    found = 1'b0;
+    for (int offset = 0; offset < PORTS; offset++) begin
+      if (request[2'(first_port + 2'(offset))] && !found) begin
+        select[2'(first_port + 2'(offset))] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  logic any_grant;
+  logic stomp;
+
+  always_comb begin
+    any_grant = |request;
+    stomp = |(select & stomp_choice);
+    gr_valid = any_grant & ~stomp;
+    gr_stomp = any_grant & stomp;
+    underrun_port = select & stomp_choice & underrun_choice;
+    gr_port = '0;
+    gr_pointer = '0;
+    gr_source = '0;
+    gr_list = 1'b0;
+    gr_end = 1'b0;
+    gr_next = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (select[p]) begin
+        gr_port = gr_port | 2'(p);
+        gr_source = gr_source | {2'(p), view_index[p]};
+        gr_list = gr_list | view_turn[p];
+        gr_end = gr_end | end_choice[p] | stomp_choice[p];
+        gr_next = gr_next | (~last_choice[p] & ~stomp_choice[p]);
+      end
+      if (select[p] && !stomp_choice[p]) begin
+        gr_pointer = gr_pointer | pointer_choice[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      candidate_class[p] = 2'(view_index[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_port <= '0;
+    end else if (any_grant) begin
+      first_port <= gr_port + 2'd1;
+    end
+  end
+
+  // a port rests for one cycle after a grant or a pointer move, while its
+  // deficit and list state catch up
+  logic [PORTS-1:0] move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      hold <= '0;
+    end else begin
+      hold <= select | move;
+      for (int p = 0; p < PORTS; p++) begin
+        if (select[p]) begin
+          busy[p] <= ~stomp_choice[p] & ~end_choice[p];
+        end
+      end
+    end
+  end
+
+  // underrun timers
+  logic [PORTS-1:0]       counting;
+  logic [PORTS-1:0][15:0] timer_next;
+  logic [PORTS-1:0]       expired_next;
+  logic                   limit_zero;
+
+  assign limit_zero = underrun_limit == 16'd0;
+
+  // the limit comparisons use the registered timer only, so that they run
+  // alongside the grant decision
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      counting[p] = busy[p] & port_credit[p] & list_empty[p] & view_open[p];
+      if (select[p]) begin
+        timer_next[p] = '0;
+        expired_next[p] = limit_zero;
+      end else if (counting[p] && !expired[p]) begin
+        timer_next[p] = timer[p] + 16'd1;
+        expired_next[p] = timer_next[p] >= underrun_limit;
+      end else begin
+        timer_next[p] = timer[p];
+        expired_next[p] = timer[p] >= underrun_limit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer <= '0;
+      expired <= '0;
+    end else begin
+      timer <= timer_next;
+      expired <= expired_next;
+    end
+  end
+
+  // deficit round robin pointer
+  logic [PORTS-1:0]   keep;
+  logic [SOURCES-1:0] ready;
+  logic [SOURCES-1:0] move_to;
+  logic [SOURCES-1:0] clear;
+
+  // a candidate whose head is on its way counts as ready here, so that the
+  // pointer and the quantum are in place when the head lands
+  assign ready = source_ready | source_wait;
+
+  always_comb begin
+    logic       searching;
+    logic [2:0] next_index;
+    move_to = '0;
+    clear = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      keep[p] = view_positive[p] & (view_ready[p] | view_wait[p]);
+      move[p] = ~busy[p] & ~hold[p] & ~select[p] & ~keep[p] & (|ready[8*p +: 8]);
+
+      // next ready candidate, the current one last
+      searching = 1'b1;
+      for (int offset = 1; offset <= CANDIDATES; offset++) begin
+        next_index = view_index[p] + 3'(offset);
+        if (ready[8*p + int'(next_index)] && searching) begin
+          move_to[8*p + int'(next_index)] = move[p];
+          searching = 1'b0;
+        end
+      end
+
+      // a positive deficit is dropped when the pointer leaves its candidate empty
+      if (move[p] && view_positive[p] && !view_ready[p] && !view_wait[p]) begin
+        clear[8*p +: 8] = candidate[8*p +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        candidate[8*p +: 8] <= 8'd1;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (move[p]) begin
+          candidate[8*p +: 8] <= move_to[8*p +: 8];
+        end
+      end
+    end
+  end
+
+  // deficit events
+  logic [SOURCES-1:0] quantum_event;
+  logic [SOURCES-1:0] clear_event;
+  logic [SOURCES-1:0] charge_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quantum_event <= '0;
+      clear_event <= '0;
+      charge_event <= '0;
+    end else begin
+      quantum_event <= move_to;
+      clear_event <= clear;
+      for (int p = 0; p < PORTS; p++) begin
+        charge_event[8*p +: 8] <= candidate[8*p +: 8] & {CANDIDATES{select[p] & ~stomp_choice[p]}};
+      end
+    end
+  end
+
+  // end cells waiting for their header
+  logic [5:0]         return_end;
+  logic [5:0][4:0]    return_source;
+  logic [SOURCES-1:0] refund_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_end <= '0;
+      refund_event <= '0;
+    end else begin
+      return_end <= {return_end[4:0], gr_valid & gr_end};
+      for (int s = 0; s < SOURCES; s++) begin
+        refund_event[s] <= return_end[5] & (return_source[5] == 5'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_source <= {return_source[4:0], gr_source};
+  end
+
+  // refund of an end cell, 64 less the bytes it carries
+  logic [5:0] refund;
+
+  assign refund = 6'd0 - rt_length;
+
+  // one adder per port for its charge or quantum, and one for the refund.
+  // A refund for the port's own target is added there instead.
+  logic [SOURCES-1:0]                 refund_hit;
+  logic [SOURCES-1:0]                 port_target;
+  logic [PORTS-1:0][DEFICIT_BITS-1:0] port_sum;
+  logic [PORTS-1:0]                   port_positive;
+  logic [DEFICIT_BITS-1:0]            refund_sum;
+  logic                               refund_positive;
+
+  assign refund_hit = refund_event & {SOURCES{rt_valid}};
+  assign port_target = charge_event | quantum_event;
+
+  always_comb begin
+    logic [DEFICIT_BITS-1:0] operand;
+    logic [7:0]              class_quantum;
+    logic [9:0]              units;
+    logic [6:0]              low;
+    logic [DEFICIT_BITS-1:0] sum;
+    for (int p = 0; p < PORTS; p++) begin
+      operand = '0;
+      class_quantum = '0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (port_target[8*p+c]) begin
+          operand = operand | deficit[8*p+c];
+          class_quantum = class_quantum | quantum[8*(c%4) +: 8];
+        end
+      end
+      if (class_quantum == 8'd0) begin
+        class_quantum = 8'd1;
+      end
+
+      // a deficit near the floor takes no further charge
+      if (|charge_event[8*p +: 8]) begin
+        units = (operand[15:14] == 2'b10) ? 10'd0 : 10'h3ff;
+      end else begin
+        units = {2'b00, class_quantum};
+      end
+
+      low = {1'b0, operand[5:0]};
+      if (|(refund_hit[8*p +: 8] & port_target[8*p +: 8])) begin
+        low = low + {1'b0, refund};
+      end
+      sum = {operand[15:6] + units + {9'd0, low[6]}, low[5:0]};
+      port_sum[p] = sum;
+      port_positive[p] = ~sum[15] & (|sum);
+    end
+  end
+
+  always_comb begin
+    logic [DEFICIT_BITS-1:0] operand;
+    operand = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (refund_hit[s] && !clear_event[s]) begin
+        operand = operand | deficit[s];
+      end
+    end
+    refund_sum = operand + {10'd0, refund};
+    refund_positive = ~refund_sum[15] & (|refund_sum);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deficit <= '0;
+      positive <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < CANDIDATES; c++) begin
+          if (port_target[8*p+c]) begin
+            deficit[8*p+c] <= port_sum[p];
+            positive[8*p+c] <= port_positive[p];
+          end else if (refund_hit[8*p+c]) begin
+            deficit[8*p+c] <= refund_sum;
+            positive[8*p+c] <= refund_positive;
+          end else if (clear_event[8*p+c]) begin
+            deficit[8*p+c] <= '0;
+            positive[8*p+c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
