@@ -437,6 +437,45 @@ its bank, which frees the cell after the last copy. When every cursor has
 reached the end cell, or has issued its stomp transfer for a packet closed
 without one, the queue's heads move to the next packet.
 
+Model checking
+--------------
+
+The ordering rules of the queues, lists, copies and free lists are checked by
+two Murphi models, run by ``make model``. ``model/sbuf_messages.m`` exchanges
+the write, link, read, copy, free, pop and stomp messages between the queue
+manager, two banks and two ports, and treats any message that a state does not
+expect as an error. ``model/sbuf_pipeline.m`` steps the queue and free-list
+pipeline cycle by cycle with its tables. Both check that every cell has
+exactly one owner, that a read returns the written cell, that each port gets
+each queue's cells in order with packets whole or ended by a stomp, and that
+the buffer drains once traffic stops.
+
+Run with the rules above as first written, the models found three faults in
+multicast, which the following rules remove:
+
+- when a copy ends, a list whose tail is still in the copied packet becomes
+  empty, since that tail is freed by the last copy;
+- a cursor decides whether a cell is the tail of its list against the tails
+  latched when the copy starts, because a cell held for the next packet moves
+  the tail;
+- the copy start counts for appends in its own cycle, so an append in that
+  cycle is held for the next packet.
+
+The models also fix these points. The queue keeps the head packet's list
+heads until every port of the mask has started, and holds the next packet's
+cells in separate heads. A copy ends only when every cursor has finished and
+none of its next-pointer reads is in flight, and the next packet's heads then
+come from the cursors. A pop of the free list does not see a push of the same
+cycle. For a port in a packet, a closed and a discarding queue behave the same.
+
+The models are small: two banks of two cells, one cached index per bank,
+multicast packets of one or two cells and masks of one or two ports. They
+leave out parity, ECC, resets, the ring, lengths, credits and the deficit
+round robin, whose choices they make freely. The pipeline model returns next
+pointers in G+2 and cached indices in P+3 rather than G+6 and P+6; the banks
+never depend on those paths, so the shorter return only removes waiting
+cycles. It does not check the rate of one cell in six cycles per list.
+
 Egress
 ------
 
