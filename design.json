@@ -56,16 +56,48 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sbuf_tb",
+    "files": [
+      "tb/sbuf_ref_model.sv",
+      "tb/sbuf_scoreboard.sv",
+      "tb/sbuf_crossbar.sv",
+      "tb/sbuf_packet_editors.sv",
+      "tb/sbuf_ring_master.sv",
+      "tb/sbuf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=drain",
+      "+test=full",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=framing",
+      "+test=ecc",
+      "+test=multicast",
+      "+test=drr",
+      "+test=size129",
+      "+test=random"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/sbuf_ref_model.sv",
   "macros": [
     "sbuf_bank",
     "fakeram_256x128",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/sbuf_slice_func.sdc",
+      "constraints/sbuf_slice_shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_egress_gbps",
     "claimed": null

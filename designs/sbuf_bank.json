@@ -36,6 +36,7 @@
       "rtl/sbuf_framing.sv",
       "rtl/sbuf_scheduler.sv",
       "rtl/sbuf_unicast_queue.sv",
+      "rtl/sbuf_multicast_queue.sv",
       "rtl/sbuf_queue_manager.sv",
       "rtl/sbuf_ingress.sv",
       "rtl/sbuf_allocator.sv",
