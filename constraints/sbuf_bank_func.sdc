@@ -47,8 +47,14 @@ set_output_delay {*}$outside -min 0 [get_ports rbus_out_*]
 # rbus_in arrives last and rbus_out leaves with 120 ps to the slice's
 # capture register. rbus_out's own delay is the eastmost bank's, for the
 # return registers, and OpenSTA subtracts it from this bound, so the bound
-# is one period plus the difference.
-set_max_delay [expr {$clk_period + 660 - 120}] -from [get_ports rbus_in_*] -to [get_ports rbus_out_*]
+# is one period plus the difference. Once the tree is built, the input
+# delay counts from the registers' mean clock arrival and the bound from
+# the bare clock edge, so the bound takes that arrival as well. A session
+# with both corners loaded uses the slow one's, since setup binds there.
+if {[catch {mean_clock_arrival clk} arrival]} {
+  set arrival [mean_clock_arrival clk slow]
+}
+set_max_delay [expr {$clk_period + 660 - 120 + $arrival}] -from [get_ports rbus_in_*] -to [get_ports rbus_out_*]
 
 # reset, strap and test
 set_input_delay {*}$outside -max 350 [get_ports {rst_n bank_id* scan_en scan_in*}]

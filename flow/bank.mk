@@ -20,16 +20,16 @@ BANK_ORFS_REPORTS := $(BANK)/orfs/reports/asap7/sbuf_bank/base
 export BANK_BUILD := $(BANK)
 export BANK_DONT_USE
 
-# runs one openroad stage of the bank: $(call bank_stage,SCRIPT)
+# runs one openroad stage of the bank: $(call bank_stage,SCRIPT[,THREADS])
 define bank_stage
 	@mkdir -p $(BANK)/logs $(BANK)/reports
 	/usr/bin/time -f '$(1): %e s' openroad -exit -no_init -no_splash \
-		-threads $(THREADS) -log $(BANK)/logs/$(1).log flow/bank/$(1).tcl > /dev/null
+		-threads $(if $(2),$(2),$(THREADS)) -log $(BANK)/logs/$(1).log flow/bank/$(1).tcl > /dev/null
 endef
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-place \
-	bank-abstract bank-views bank-image ci-bank check-floorplan check-floorplan-bad \
-	signoff-bank-early clean-bank
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-place bank-cts \
+	bank-global-route bank-route bank-final bank-abstract bank-views bank-image ci-bank \
+	check-floorplan check-floorplan-bad signoff-bank signoff-bank-early clean-bank
 
 # synthesis
 $(BANK)/synth.hash: FORCE
@@ -89,36 +89,104 @@ $(BANK)/place.odb: $(BANK)/place.hash | $(BANK)/global_place.odb
 
 bank-place: $(BANK)/place.odb
 
-# abstract for the slice floorplan
-$(BANK)/abstract.hash: $(BANK)/pdn.hash FORCE
-	$(call stamp,$(BANK)/pdn.hash flow/bank/abstract.tcl,)
+# clock tree, port budgets from the tree, repair at both corners
+$(BANK)/cts.hash: $(BANK)/place.hash FORCE
+	$(call stamp,$(BANK)/place.hash flow/bank/setup.tcl flow/bank/cts.tcl $(BANK_SDC),)
 
-$(BANK)/sbuf_bank.lef: $(BANK)/abstract.hash | $(BANK)/pdn.odb
+$(BANK)/cts.odb: $(BANK)/cts.hash | $(BANK)/place.odb
+	$(call bank_stage,cts)
+
+bank-cts: $(BANK)/cts.odb
+
+# global route, with repair on its estimate
+$(BANK)/global_route.hash: $(BANK)/cts.hash FORCE
+	$(call stamp,$(BANK)/cts.hash flow/bank/setup.tcl flow/bank/global_route.tcl,)
+
+$(BANK)/global_route.odb: $(BANK)/global_route.hash | $(BANK)/cts.odb
+	$(call bank_stage,global_route)
+
+bank-global-route: $(BANK)/global_route.odb
+
+# Detailed routing takes six threads of its own. THREADS stays as it was
+# for the earlier stages, since global placement depends on it.
+BANK_ROUTE_THREADS := 6
+
+# detailed route
+$(BANK)/route.hash: $(BANK)/global_route.hash FORCE
+	$(call stamp,$(BANK)/global_route.hash flow/bank/setup.tcl flow/bank/route.tcl,)
+
+$(BANK)/route.odb: $(BANK)/route.hash | $(BANK)/global_route.odb
+	$(call bank_stage,route,$(BANK_ROUTE_THREADS))
+
+bank-route: $(BANK)/route.odb
+
+# fill, final database, netlist and parasitics
+$(BANK)/final.hash: $(BANK)/route.hash FORCE
+	$(call stamp,$(BANK)/route.hash flow/bank/setup.tcl flow/bank/final.tcl,)
+
+$(BANK)/final.odb: $(BANK)/final.hash | $(BANK)/route.odb
+	$(call bank_stage,final)
+
+# The GDS is streamed from the final DEF with the platform's layer map, and
+# the cells stay instances of the kit's own layouts. KLayout finds the LEFs
+# relative to the DEF, so the technology file is written beside it. The
+# SRAM views have no layout.
+BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(BANK_PLATFORM)/lef/fakeram_256x128.lef $(BANK_PLATFORM)/lef/fakeregfile_64x64.lef
+BANK_CELL_GDS := $(foreach flavour,L R SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BANK)/final.gds: $(BANK)/final.hash | $(BANK)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BANK_PLATFORM)/KLayout/asap7.lyt \
+		--output $(BANK)/klayout.lyt --lef-files $(BANK_LEFS) --reference-dir $(BANK)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'gds: %e s' klayout -zz -rd design_name=sbuf_bank \
+		-rd in_def=$(BANK)/final.def -rd in_files='$(BANK_CELL_GDS)' -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(BANK)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BANK)/logs/gds.log 2>&1
+
+bank-final: $(BANK)/final.odb $(BANK)/final.gds
+
+# views for the slice, from the final database
+BANK_VIEW_SOURCE ?= final
+export BANK_VIEW_SOURCE
+
+# abstract
+$(BANK)/abstract.hash: $(BANK)/$(BANK_VIEW_SOURCE).hash FORCE
+	$(call stamp,$(BANK)/$(BANK_VIEW_SOURCE).hash flow/bank/abstract.tcl,$(BANK_VIEW_SOURCE))
+
+$(BANK)/sbuf_bank.lef: $(BANK)/abstract.hash | $(BANK)/$(BANK_VIEW_SOURCE).odb
 	$(call bank_stage,abstract)
 
 bank-abstract: $(BANK)/sbuf_bank.lef
 
 # timing views, one corner a session
-BANK_VIEW_SOURCE ?= place
 $(BANK)/views.hash: $(BANK)/$(BANK_VIEW_SOURCE).hash FORCE
 	$(call stamp,$(BANK)/$(BANK_VIEW_SOURCE).hash flow/bank/setup.tcl flow/bank/views.tcl,$(BANK_VIEW_SOURCE))
 
-$(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_fast.lib &: $(BANK)/views.hash | $(BANK)/$(BANK_VIEW_SOURCE).odb
+$(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_typical.lib $(BANK)/sbuf_bank_fast.lib &: $(BANK)/views.hash | $(BANK)/$(BANK_VIEW_SOURCE).odb
 	@mkdir -p $(BANK)/logs
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEW_CORNER=$$corner \
 		/usr/bin/time -f "views $$corner: %e s" openroad -exit -no_init -no_splash \
 			-threads $(THREADS) -log $(BANK)/logs/views_$$corner.log flow/bank/views.tcl > /dev/null; \
 	done
 
-bank-views: $(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_fast.lib
+# layout
+$(BANK)/sbuf_bank.gds: $(BANK)/final.gds
+	cp $< $@
+
+bank-views: $(BANK)/sbuf_bank.lef $(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_typical.lib $(BANK)/sbuf_bank_fast.lib $(BANK)/sbuf_bank.gds
 
 # layout picture
 runs/sbuf_bank_place.png: $(BANK)/place.hash flow/bank/image.tcl flow/bank/image.py | $(BANK)/place.odb
 	$(call bank_stage,image)
 	klayout -zz -rd source=$(BANK)/place.def -rd image=$@ -r flow/bank/image.py
 
-bank-image: runs/sbuf_bank_place.png
+runs/sbuf_bank_route.png: $(BANK)/final.hash flow/bank/image.py | $(BANK)/final.odb
+	klayout -zz -rd source=$(BANK)/final.def -rd image=$@ -r flow/bank/image.py
+
+bank-image: runs/sbuf_bank_place.png runs/sbuf_bank_route.png
 
 # floorplan and scan targets
 BANK_CHECK_DB ?= $(BANK)/place.odb
@@ -138,6 +206,10 @@ check-floorplan-bad: $(BANK)/global_place.odb
 	@grep -q '^FAILED  each east pin' $(BANK)/reports/check_floorplan_bad.txt
 	@grep -q '^FAILED  chain [0-9]*: [0-9]* flip-flops, from .* to a fork or a break' $(BANK)/reports/check_floorplan_bad.txt
 	@echo "check_floorplan failed on tests/cases/floorplan_bad.tcl, as it must"
+
+# whole sign-off run of the bank
+signoff-bank: $(BANK)/final.gds
+	signoff run signoff/sbuf_bank.toml --out $(BUILD)/signoff/sbuf_bank
 
 signoff-bank-early: $(BANK)/global_place.odb
 	signoff run signoff/sbuf_bank.toml --early $(BANK)/global_place.odb --out $(BUILD)/signoff/sbuf_bank.early

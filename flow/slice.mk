@@ -95,7 +95,11 @@ slice-bumps: $(SLICE)/2_2_pdn.odb
 signoff-slice-early: $(SLICE)/1_synth.v
 	signoff run signoff/sbuf_slice.toml --early $(SLICE)/1_synth.v --out $(BUILD)/signoff/sbuf_slice.early
 
-ci-slice-early: signoff-slice-early
+# CI has no routed bank, so the slice is judged with views of the placed one.
+ci-slice-early:
+	$(MAKE) --no-print-directory BANK_VIEW_SOURCE=global_place \
+		$(SLICE_BANK)/sbuf_bank.lef $(SLICE_BANK)/sbuf_bank_slow.lib
+	$(MAKE) --no-print-directory signoff-slice-early
 
 clean-slice:
 	rm -rf $(SLICE)

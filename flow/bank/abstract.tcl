@@ -1,5 +1,5 @@
 source flow/bank/setup.tcl
-read_bank pdn
+read_db $build/$::env(BANK_VIEW_SOURCE).odb
 
 # The slice places the bank from this view, so every layer that the bank
 # uses is blocked over its whole area, pins and supply straps aside.

@@ -126,20 +126,32 @@ proc place_pair {west east layer_name y} {
     -location [list [expr {[microns [$die xMax]] - $depth / 2}] $y]
 }
 
-# eastbound bus on M6, over the whole height and across the macro row
-set tracks [every_second [free_tracks M6 horizontal [$core yMin] [$core yMax]]]
-set west [bus_pins wbus_in_]
-foreach name $west y [spread $tracks [llength $west]] {
-  place_pair $name [string map {wbus_in_ wbus_out_} $name] M6 $y
-}
-
-# westbound bus on M4, below the data array, since M4 can't cross the macros
 set array_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set array_bottom [expr {min($array_bottom, [[$inst getBBox] yMin])}]
   }
 }
+
+# eastbound bus on M6, over the whole height and across the macro row
+# The valid and bank fields of each request take the tracks nearest the
+# bottom of the data array, next to the capture logic that decodes them.
+# The write gate's enable comes straight from them, and that clock gate
+# sits near the root of the tree, well ahead of the registers.
+set tracks [every_second [free_tracks M6 horizontal [$core yMin] [$core yMax]]]
+set west [bus_pins wbus_in_]
+set slots [spread $tracks [llength $west]]
+set pattern {^wbus_in_[a-z]+_(valid|bank\[[0-9]+\])$}
+set hits [lsearch -all -inline -regexp $west $pattern]
+set others [lsearch -all -inline -not -regexp $west $pattern]
+set by_distance [lsort -integer -index 1 [lmap y $slots { list $y [expr {abs($y - $array_bottom)}] }]]
+set near [lsort -integer [lmap entry [lrange $by_distance 0 [llength $hits]-1] { lindex $entry 0 }]]
+set rest [lmap y $slots { expr {$y in $near ? [continue] : $y} }]
+foreach name [concat $hits $others] y [concat $near $rest] {
+  place_pair $name [string map {wbus_in_ wbus_out_} $name] M6 $y
+}
+
+# westbound bus on M4, below the data array, since M4 can't cross the macros
 set tracks [every_second [free_tracks M4 horizontal [$core yMin] [expr {$array_bottom - [dbu 2.0]}]]]
 set west [bus_pins rbus_out_]
 foreach name $west y [spread $tracks [llength $west]] {

@@ -21,7 +21,7 @@ if {[info exists ::env(BANK_VIEW_CORNER)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach flavour $flavours {
     foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
       lassign [split $group _] name date

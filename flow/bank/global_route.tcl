@@ -1,0 +1,100 @@
+source flow/bank/setup.tcl
+set ::clock_tree_built 1
+read_bank cts
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+
+# routing layers
+# Signals use M2 to M6 and reach the cell pins on M1. The supply straps
+# take M5 and M6 and nothing goes above M6.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+
+# global route
+# Resistance-aware routing puts the timing-critical nets, the bus runs
+# across the bank above all, on the wider upper layers. The default route
+# left many of them on M2 and M3, up to 140 ps over their budget.
+pin_access
+global_route -resistance_aware -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The SDC is read again on the routed estimate, since the feed-through
+# bound takes the mean clock arrival as it stands when it is read.
+read_constraints
+unset_case_analysis [get_ports scan_en]
+
+set report $build/reports/global_route_before_repair.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+
+# repair on the routed estimate
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build/reports/global_route_congestion_repair.rpt
+utl::redirectStringBegin
+check_placement -verbose
+set violations [string trim [utl::redirectStringEnd]]
+if {$violations ne ""} {
+  error "placement is not legal: $violations"
+}
+connect_supplies
+estimate_parasitics -global_routing
+
+# layers of the feed-throughs
+# Every net whose guides span more than 100 um east to west is counted,
+# which takes in the bus runs across the bank and little else.
+set lengths {}
+set count 0
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {![llength $guides]} continue
+  set west [[lindex $guides 0] getBox]
+  set low [$west xMin]
+  set high [$west xMax]
+  foreach guide $guides {
+    set low [expr {min($low, [[$guide getBox] xMin])}]
+    set high [expr {max($high, [[$guide getBox] xMax])}]
+  }
+  if {$high - $low < [ord::microns_to_dbu 100]} continue
+  incr count
+  foreach guide $guides {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
+      dict incr lengths $layer [expr {[$box xMax] - [$box xMin]}]
+    }
+  }
+}
+set file [open $build/reports/global_route_layers.txt w]
+set total [tcl::mathop::+ {*}[dict values $lengths]]
+puts $file "nets spanning over 100 um: $count"
+foreach layer [lsort [dict keys $lengths]] {
+  puts $file [format "%s %.0f um of horizontal guides (%.1f%%)" $layer \
+    [ord::dbu_to_microns [dict get $lengths $layer]] [expr {100.0 * [dict get $lengths $layer] / $total}]]
+}
+close $file
+
+# reports, setup at the slow corner and hold at the fast one
+set report $build/reports/global_route_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+
+write_db $build/global_route.odb
