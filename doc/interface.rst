@@ -498,9 +498,10 @@ First transfer after a reset
 
 The figures below are counted from cycle 0, the first rising edge of the
 port's clock at which its reset pin is high, with the release meeting setup
-to that edge. They are marked "to be measured" because they come from the RTL
-and are entered here once measured in simulation. Until then a testbench
-must not rely on a fixed value.
+to that edge. The core figures are
+printed by the testbench run ``core_reset``. The ring figures were measured
+in a directed simulation of the ring node alone, at six phases of
+``ring_clk``, and the run ``ring_reset`` repeats the first case.
 
 .. list-table::
    :header-rows: 1
@@ -512,26 +513,27 @@ must not rely on a fixed value.
    * - ``ing_*``
      - ``ing_ready`` is high and a cell is taken
      - ``clk``
-     - to be measured
+     - 37 (``bench_core_reset_to_ready_cycles``)
    * - ``ing_credit``
      - the first credit is sent
      - ``clk``
-     - to be measured
+     - 46 (``bench_core_reset_to_first_credit_cycles``)
    * - ``egr_credit``
      - ``egr_ready`` is high and a credit counts
      - ``clk``
-     - to be measured
+     - 37, with ``egr_ready``
    * - ``ring_in_*``
      - byte 0 of a transfer is taken
      - ``ring_clk``
-     - to be measured
+     - 2, or 3 when the release falls in the synchroniser's sampling window
    * - ``ring_out_*``
      - a byte is forwarded
      - ``ring_clk``
      - no gap, forwarding runs through the reset
 
 A cell is taken in any cycle with ``ing_ready`` high, so the first cell can
-follow the first credit. The crossing times below are also to be measured.
+follow the first credit. The crossing times below come from the same
+directed simulation of the ring node.
 
 .. list-table::
    :header-rows: 1
@@ -543,19 +545,19 @@ follow the first credit. The crossing times below are also to be measured.
    * - write
      - byte 6 of a taken write
      - the core's copy updated
-     - to be measured
+     - 6 to 7 ns typical, 75 ns measured worst, 100 ns (25 cycles of ``ring_clk``) bound
    * - resend after a ring reset
      - cycle 0 of ``ring_clk``
      - all core copies at their defaults
-     - to be measured
+     - about 58 ns
    * - resend after a core reset
      - cycle 0 of ``clk``
      - all core copies equal to the ring registers
-     - to be measured
+     - about 65 ns
    * - status sample
      - a counter's change in the core
      - the new value readable on the ring
-     - to be measured
+     - one handshake of 6 cycles of ``ring_clk`` for each of the three status registers in turn
 
 Scan and test
 -------------
