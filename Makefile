@@ -32,4 +32,4 @@ include flow/bank.mk
 ci: ci-function ci-bank $(if $(wildcard flow/slice.mk),ci-slice-early)
 
 ci-function:
-	signoff run signoff/sbuf_slice.toml --only lock,design,bench --out $(BUILD)/signoff/sbuf_slice.function
+	signoff run signoff/sbuf_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sbuf_slice.function

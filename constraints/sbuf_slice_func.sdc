@@ -17,6 +17,19 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# row number in the pop field
+# Bit 2 of a row's pop bank is the row's own number, so synthesis ties it at
+# the launch register, and the banks past the first receive that constant
+# through the feed-throughs, which their timing views cannot show.
+foreach bank [get_cells -filter "ref_name == sbuf_bank" *] {
+  set row [string match {g_row\[1\]*} [get_full_name $bank]]
+  foreach pin [get_pins -of_objects $bank] {
+    if {[get_property $pin lib_pin_name] eq "wbus_in_pop_bank\[2\]"} {
+      set_case_analysis $row $pin
+    }
+  }
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -311,8 +311,9 @@ Transfers
 The ring is a byte-wide chain of nodes clocked by ``ring_clk``, one node per
 slice. A transfer is seven bytes on consecutive cycles with ``ring_in_valid``
 high, the first marked by ``ring_in_start``. Transfers may follow one another
-without a gap. The ring master must drive ``ring_in_valid`` low between
-transfers and during resets.
+without a gap. The ring master drives ``ring_in_valid`` low whenever it has
+no transfer to send, and during its own reset. A transfer may pass a node whose ring
+reset is asserted, and comes back untaken.
 
 .. list-table::
    :header-rows: 1

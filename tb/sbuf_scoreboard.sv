@@ -214,6 +214,11 @@ package sbuf_scoreboard;
       return text;
     endfunction
 
+    function string kind_of(bit stomp);
+      if (stomp) return "stomp";
+      return "cell";
+    endfunction
+
     function string describe_heads(int port);
       string text;
       text = " heads:";
@@ -221,8 +226,8 @@ package sbuf_scoreboard;
         if (model.expected[port][candidate].size() > 0) begin
           egress_item item;
           item = model.expected[port][candidate][0];
-          text = {text, $sformatf(" %0d:tag %0d %s;", candidate, item.tag, item.stomp ? "stomp" :
-                                  (item.payload.start ? "start" : "cell"))};
+          text = {text, $sformatf(" %0d:tag %0d %s;", candidate, item.tag,
+                                  (!item.stomp && item.payload.start) ? "start" : kind_of(item.stomp))};
         end
       end
       return text;
@@ -289,7 +294,7 @@ package sbuf_scoreboard;
         candidate = choose(port, stomp, read, data, header, parity);
         if (candidate < 0) begin
           error($sformatf("port %0d: unexpected %s (tag %0d, header %h) at an idle port;%s%s",
-                          port, stomp ? "stomp" : "cell", int'(header[55:25]), header, describe_notices(port),
+                          port, kind_of(stomp), int'(header[55:25]), header, describe_notices(port),
                           describe_heads(port)));
           if (read) record_latency(bank, latency);
           last_transfer[port] = label;
@@ -312,7 +317,7 @@ package sbuf_scoreboard;
           resolve_underrun(port, candidate, grant);
         end else begin
           error($sformatf("port %0d: %s (header %h) in packet tag %0d of candidate %0d, whose next cell has not arrived",
-                          port, stomp ? "stomp" : "cell", header, current_tag[port], candidate));
+                          port, kind_of(stomp), header, current_tag[port], candidate));
           end_packet(port, candidate);
         end
         last_transfer[port] = label;

@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is a run that settled a question about the layout. Setup WNS and
+TNS are at the slow corner and hold at the fast one, in picoseconds, on the
+parasitics of the stage reached: placement estimates up to the clock tree,
+global-route estimates at global route, and extracted parasitics after
+detailed routing. Area is that of ``report_design_area``, macros included.
+The run records give the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - place 6, :doc:`sbuf_bank_place`
+     - bank
+     - detailed placement
+     - -1.71
+     - -33.0
+     - -7.30, ideal clocks
+     - not routed
+     - not routed
+     - 49.9% of the core
+   * - route A, SRAMs on leaf nets
+     - bank
+     - clock tree
+     - -230.3
+     - -134,768
+     - +6.5 after 5,110 hold buffers
+     - not routed
+     - not routed
+     - not kept
+   * - route B, feed-through bound mended
+     - bank
+     - clock tree
+     - -130.4
+     - -352.0
+     - -54.9
+     - not routed
+     - not routed
+     - not kept
+   * - route C, SRAM tree on the trunk
+     - bank
+     - clock tree
+     - -132.1
+     - -723.2
+     - +8.4
+     - not routed
+     - not routed
+     - not kept
+   * - route D, request pins moved, SLVT gates
+     - bank
+     - clock tree
+     - -20.05
+     - -568.1
+     - +10.9
+     - not routed
+     - not routed
+     - 11,257
+   * - route E, plain global route
+     - bank
+     - global route
+     - -139.8
+     - -38,471
+     - -30.0
+     - 0
+     - not routed
+     - not kept
+   * - route F, resistance-aware global route
+     - bank
+     - global route
+     - -33.35
+     - -125.4
+     - +8.4
+     - 0
+     - not routed
+     - 11,290
+   * - route G, write gate moved west
+     - bank
+     - clock tree
+     - -26.4
+     - -2,259
+     - -9.4
+     - global route stopped (GRT-0183)
+     - not routed
+     - not kept
+   * - route H, final
+     - bank
+     - fill and GDS
+     - -21.77
+     - -946.9
+     - -0.26
+     - 0
+     - 0
+     - 11,290
+   * - slice place 1, :doc:`sbuf_slice_place`
+     - slice
+     - detailed placement
+     - -22.5
+     - -353
+     - -0.4, ideal clocks
+     - not routed
+     - not routed
+     - 43.3% of the top column

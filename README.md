@@ -10,26 +10,33 @@ hardened once and placed eight times.
 
 ![placed slice](runs/sbuf_slice_place.png)
 
-The design is not signed off. Both levels are placed; the bank is being taken
-through clock tree and routing; the slice has not been routed.
+The design is not signed off. The bank is routed to GDS with a first whole
+`signoff run`, which is OPEN on the items in `signoff/pending`. The slice is
+placed and not yet routed. Every figure below names the run that made it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bank placed WNS -1.7 ps, slice placed WNS -22.5 ps (ideal clocks) | runs/sbuf_bank_place.rst, slice placement run of commit 74776b5 |
-| sustained egress, 96-byte packets | 400 Gb/s | see the bench figures below | `+test=workload` |
-| single queue drain, 96-byte packets | 100 Gb/s | see the bench figures below | `+test=drain` |
-| read latency, grant to egress | 9 cycles | 8 by design | `+test=workload` |
-| read latency spread over banks | 0 | see the bench figures below | `+test=workload` |
-| acceptance to grant | 7 cycles | see the bench figures below | `+test=workload` |
-| 400G at 129-byte packets | 400 Gb/s | 397 Gb/s, open item | `+test=size129` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup -21.8 ps, hold -0.26 ps; slice placed: -22.5 ps with ideal clocks | runs/sbuf_bank_route.rst run H, runs/sbuf_slice_place.rst |
+| sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
+| single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
+| read latency, grant to egress | 9 cycles | 8 | bench `+test=workload` |
+| read latency spread over banks | 0 | 0 | bench `+test=workload` |
+| acceptance to grant | 7 cycles | 6 | bench `+test=workload` |
+| 400G at 129-byte packets | 400 Gb/s | 397 Gb/s, open against the statement of work | bench `+test=size129` |
 | bank utilization | 48% | 49.9% placed | runs/sbuf_bank_place.rst |
-| channels between partitions | 10 um | 9.97, 5.0, 9.89 and 9.98 um | doc/floorplan.rst |
-| SLVT share | 28% | bank 14.1%, slice top 11.8% placed | `make check-vt-bank`, slice placement |
-| clock insertion delay and skew | 600 ps, 100 ps | not measured, no clock tree yet | |
-| static IR drop per rail | 3% (slice 2%, bank 1%) | not measured | |
-| cells as placed | about 208,000 | 8 x 19,362 synthesized bank + 43,890 placed top | synthesis and placement logs |
+| channels between partitions | 10 um | 9.97, 5.0, 9.89 and 9.98 um | runs/sbuf_slice_place.rst |
+| SLVT share | 28% | bank 14.1% placed, slice top 11.8% placed | runs/sbuf_bank_place.rst, runs/sbuf_slice_place.rst |
+| clock insertion delay, both levels | 600 ps | bank tree 200 ps at SS; slice trunk not built | runs/sbuf_bank_route.rst |
+| clock skew, both levels | 100 ps | bank 47.5 ps over registers, 66 ps with the SRAMs; slice not built | runs/sbuf_bank_route.rst |
+| static IR drop | bank 1%, slice 2% per rail | bank 1.50% (VDD), 1.48% (VSS); slice not measured | runs/sbuf_bank_route.rst |
+| DRC, router markers | 0 | bank 0 | runs/sbuf_bank_route.rst |
+| mutants caught | 85% of 30, 70% of 20 control | 80%, 55% | `signoff run --only mutants` on the RTL of this landing |
+| cells as placed | about 208,000 | about 199,000: 8 x 19,362 bank at synthesis, 43,890 top placed | runs/sbuf_bank_place.rst, runs/sbuf_slice_place.rst |
+
+The eight banks were kept (`BANKS` = 8), since at 19,362 cells a bank and
+39,415 for the top the slice is already below the estimate of 208,000.
 
 ## Using it
 
