@@ -38,6 +38,23 @@ placed and not yet routed. Every figure below names the run that made it.
 The eight banks were kept (`BANKS` = 8), since at 19,362 cells a bank and
 39,415 for the top the slice is already below the estimate of 208,000.
 
+## Open items
+
+Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
+
+- The slice has no clock tree, routing, GDS or whole sign-off run yet, so
+  flat timing across both levels, the insertion delay and skew from the corner
+  pin, the slice's IR drop and the bus plan are still to come.
+- The bank's eastbound and westbound pins are on M6 and M4, and in the mirrored
+  south row the M4 pins miss the slice's tracks by 24 nm. The bank's pins are
+  to move to one layer before the slice is routed.
+- The bank's gate-level runs fail on the egress assertion `read_on_time`,
+  which is evaluated before the core reset has acted from a random start.
+- The three multicast faults that the Murphi models found are covered by the
+  models and the rules in the specification, but are not yet separate bench
+  runs, and the mutant survivors need directed tests.
+- The RTL is not frozen.
+
 ## Using it
 
 The tools the project needs are installed on the machine image: Yosys with
