@@ -177,7 +177,7 @@ var
   egress_queue: array [port_t] of queue_t;
   draining: boolean;
 
--- helpers
+-- shared functions
 
 function same(a: pointer_t; b: pointer_t): boolean;
 begin

@@ -206,7 +206,7 @@ var
   copy_started: boolean;
   stalled: 0..STALL_LIMIT;
 
--- helpers
+-- shared functions
 
 function same(a: pointer_t; b: pointer_t): boolean;
 begin
