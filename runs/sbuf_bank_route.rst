@@ -38,8 +38,8 @@ stage and 395 at global route.
 
 ::
 
-   north SRAMs: 93.1 ps below their tap, now on clk, aiming at 93.7 ps
-   south SRAMs: 38.8 ps below their tap, now on delaynet_3_clk, aiming at 93.7 ps
+   north SRAMs: 93.1 ps below their tap, now on clk, aiming at 93.6 ps
+   south SRAMs: 38.9 ps below their tap, now on delaynet_3_clk, aiming at 93.6 ps
 
 Arrivals from the clock pin, with no driver on it and midway between the
 early and the late arrival, on the extracted final layout
@@ -58,6 +58,11 @@ early and the late arrival, on the extracted final layout
      - 164.4 ps
      - 122.9 to 129.6 ps
      - 66.2 ps
+   * - TT
+     - 114.7 to 159.4 ps
+     - 131.7 ps
+     - 97.0 to 111.3 ps
+     - 62.5 ps
    * - FF
      - 98.2 to 145.7 ps
      - 115.1 ps
@@ -136,13 +141,19 @@ Detailed route and final
 ------------------------
 
 The router left 5,504, 513, 197 and 1 markers after its first four passes
-and none at the end, in 26.5 minutes on six threads. No signal net goes above M6
+and none at the end, in 24 to 26.5 minutes on six threads. No signal net goes above M6
 (152,945 um of M6, none on M7). The kit has no antenna rules, so antennas
 are only checked. Fill uses the plain fillers of each flavour. The views
-stage wrote ``sbuf_bank.lef``, ``sbuf_bank_slow.lib`` and
-``sbuf_bank_fast.lib`` from the final database and its SPEF, one corner a
-session with no driving cell, and ``sbuf_bank.gds`` is a copy of
-``final.gds``.
+stage wrote ``sbuf_bank.lef`` and ``sbuf_bank_slow.lib``,
+``sbuf_bank_typical.lib`` and ``sbuf_bank_fast.lib`` from the final
+database and its SPEF, one corner a session with no driving cell, and
+``sbuf_bank.gds`` is a copy of ``final.gds``.
+
+A change to the corner list of ``flow/bank/setup.tcl``, for the typical
+view, invalidated every stamp of the bank after the first complete run, so
+the whole flow was run again from the floorplan. Every figure below came out
+the same, down to the clock arrivals, and the times are those of the second
+run.
 
 .. list-table::
    :header-rows: 1
@@ -150,21 +161,21 @@ session with no driving cell, and ``sbuf_bank.gds`` is a copy of
    * - stage
      - time
    * - floorplan, grid and pins, scan, global placement, placement
-     - 13.6, 50.7, 14.4, 109.5 and 56.0 s
+     - 18.2, 56.2, 19.6, 138.0 and 52.5 s
    * - clock tree and repair
-     - 129.8 s
+     - 132.1 s
    * - global route and repair
-     - 598.5 s
+     - 628.2 s
    * - detailed route
-     - 1,587.5 s
+     - 1,452.1 s
    * - fill, outputs and extraction
-     - 70.4 s
+     - 64.1 s
    * - GDS
-     - 9.9 s
-   * - abstract, slow view, fast view
-     - 19.0, 23.3 and 25.8 s
-   * - sign-off, whole, twice
-     - 9 min 9 s and 10 min 48 s
+     - 7.6 s
+   * - abstract and the slow, typical and fast views
+     - 16.7, 28.3, 28.1 and 31.2 s
+   * - whole flow from the floorplan
+     - 44 min 43 s
 
 Results
 -------
@@ -257,27 +268,31 @@ bench and power (57.6 mW). These failed:
    * - record
      - ``runs/signoff.csv`` has no row for the bank
 
-Each has its row in ``signoff/pending``, and a second whole run with that
-list gave SIGNOFF OPEN with the same figures. The slice's bench gained the
-multicast queue between the two runs, and gatesim failed alike in both.
+Each has its row in ``signoff/pending``. Two more whole runs with that list,
+the last on the GDS of the second flow run, gave SIGNOFF OPEN with the same
+figures, in 10 min 48 s and 9 min 0 s. The slice's bench gained the
+multicast queue between the first two runs, and gatesim failed alike in all
+three.
+
 Coverage, mutants and gatesim come from the slice's bench, which is still
-being debugged. The gate-level runs
-fail in the first cycle from every start, before the core reset can have
-reached the banks through its register stage, which points at the slice's
-assertion rather than at the bank's netlists, but that was not traced
-further here.
+being debugged. The gate-level runs fail in the first cycle from every
+start, before the core reset can have reached the banks through its
+register stage. That points at the slice's assertion rather than at the
+bank's netlists, but it was not traced further here.
 
 Not done
 --------
 
-The write gate enable needs a change outside the layout: a budget for the
-request fields below 660 ps, or an enable taken from a register. The
+The write gate enable needs a change outside the layout, either a budget
+below 660 ps for the request fields or an enable taken from a register. The
 feed-through misses need hold repair that buffers only the capture
 register's branch of each ``wbus_in`` net, or a smaller hold margin on
-those paths.
-The scan hold miss of 0.26 ps needs one buffer in an ECO round, and the
-drop at the register files needs a denser grid or more cuts over them.
+those paths. The scan hold miss of 0.26 ps needs one buffer in an ECO
+round. The drop at the register files was not analysed further, and a
+denser grid or more cuts over them are the likely remedies.
+
 Neither the slice nor a flat run of both levels was timed, so the 600 ps
-insertion limit and the 100 ps skew across both levels are checked at the
-bank alone. The SRAMs have a typical view only, so every figure that passes
-through them is an estimate with twice the derate.
+limit on the insertion delay and the 100 ps of skew across both levels are
+judged here only by the bank's share of them. The SRAMs have a typical view
+only, so every figure that passes through them is an estimate with twice
+the derate.
