@@ -216,17 +216,7 @@ connect_supplies
 estimate_parasitics -placement
 check_constraints $build/reports/cts_check_setup.txt
 
-# reports, setup at the slow corner and hold at the fast one
-set report $build/reports/cts_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $report
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_design_area >> $report
+# reports
+write_timing_report cts
 
 write_db $build/cts.odb

@@ -39,15 +39,5 @@ report_clock_latency -scenes fast -digits 1 >> $report
 report_clock_skew -setup -scenes slow -digits 1 >> $report
 report_clock_skew -hold -scenes fast -digits 1 >> $report
 
-# reports, setup at the slow corner and hold at the fast one
-set report $build/reports/final_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $report
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_design_area >> $report
+# reports
+write_timing_report final
