@@ -142,9 +142,29 @@ proc branch {net x xs} {
 }
 branch $corner $margin_x $position_x
 lassign [lindex [lsort -integer -index 0 $branches] 0] branch_x branch_net
+
+# bank reset registers
+# Each bank's reset register sits in the channel beside its bank, up to
+# 540 um east of the column. They hang on a tap beside their pair of banks,
+# since a tree that also reached them from the column spread the top's
+# registers over 129 ps at SS.
+set column_pins {}
+set reset_pins [dict create]
+foreach iterm $flop_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $bank_west} {
+    lappend column_pins $iterm
+    continue
+  }
+  set nearest [lindex [lsort -integer -index 1 [lmap position_x_value $position_x {
+    list $position_x_value [expr {abs($position_x_value - $x)}]
+  }]] 0 0]
+  dict lappend reset_pins [lsearch $position_x $nearest] $iterm
+}
+
 set top_nets [trunk_run $branch_net [list $branch_x $channel_y] [list $top_x $channel_y] clk_tap_top BUFx16f_ASAP7_75t_SL]
 set top_tap [lindex $top_nets 0]
-foreach iterm $flop_pins {
+foreach iterm $column_pins {
   $iterm disconnect
   $iterm connect $top_tap
 }
@@ -177,6 +197,26 @@ foreach x $position_x {
     $iterm connect $net
   }
   incr position
+}
+
+set reset_taps {}
+dict for {position pins} $reset_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tap clk_tap_reset_$position
+  set net [clock_buffer $tap BUFx4_ASAP7_75t_SL [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] \
+    [dict get $feeds clk_tap_$position]]
+  dict set feeds $tap [dict get $feeds clk_tap_$position]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend reset_taps $tap
 }
 
 # Delay buffers ahead of a tap, clustered beside it in the channel's rows.
@@ -215,27 +255,63 @@ connect_supplies
 set_propagated_clock [all_clocks]
 
 # balance
-# The free flip-flops of the column and those of each gate are balanced on
-# their means, with delay buffers ahead of the earlier groups' taps. Each pair of
-# banks is then delayed until its latest register, its clock pin plus the
-# late clock tree path of its view, meets the column's latest register at
-# the slow corner. That puts the bank's mean within about 20 ps of the
-# column's and keeps the insertion delay at the column's own. The delay of
-# one buffer is measured again after each round.
-set column_taps [concat [list clk_tap_top] [dict keys $gate_taps]]
+# The column's free flip-flops, the gates' branches and the reset registers
+# are balanced on their means, with delay buffers ahead of the earlier groups'
+# taps. Each pair of banks is then delayed until its latest register, its
+# clock pin plus the late clock tree path of its view, meets the column's
+# latest register at the slow corner. That puts the bank's mean within about
+# 20 ps of the column's and keeps the insertion delay at the column's own.
+# The delay of one buffer is measured again after each round.
+set column_taps [concat [list clk_tap_top] [dict keys $gate_taps] $reset_taps]
 set taps $column_taps
 for {set position 0} {$position < [llength $position_x]} {incr position} {
   lappend taps clk_tap_$position
 }
-proc group_arrivals {} {
-  global bank_tree position_x pairs gate_taps
-  set groups [gate_groups slow]
-  set found [dict create clk_tap_top [mean [dict get $groups free]]]
-  dict for {tap gate} $gate_taps {
-    if {![dict exists $groups $gate]} {
-      error "clock gate $gate drives no register of clk"
+
+# slow arrivals of the top's registers of clk, by the tap above them
+proc tap_groups {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set found [dict create]
+  set taps [dict create]
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set seen {}
+    set result ""
+    while {![dict exists $taps [$net getName]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match clk_tap_* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+        set result [$inst getName]
+        break
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input CLK
+      } elseif {[string match BUF* $master]} {
+        set input A
+      } else {
+        break
+      }
+      lappend seen [$net getName]
+      set net [[$inst findITerm $input] getNet]
     }
-    dict set found $tap [mean [dict get $groups $gate]]
+    if {[dict exists $taps [$net getName]]} { set result [dict get $taps [$net getName]] }
+    foreach name $seen { dict set taps $name $result }
+    dict lappend found $result [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $found
+}
+
+proc group_arrivals {} {
+  global bank_tree position_x pairs column_taps
+  set groups [tap_groups]
+  set found [dict create]
+  foreach tap $column_taps {
+    if {![dict exists $groups $tap]} {
+      error "tap $tap drives no register of clk"
+    }
+    dict set found $tap [mean [dict get $groups $tap]]
   }
   set latest [tcl::mathfunc::max {*}[concat {*}[dict values $groups]]]
   for {set position 0} {$position < [llength $position_x]} {incr position} {
