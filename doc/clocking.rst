@@ -2,12 +2,14 @@ Gritstone-SBUF clock distribution
 =================================
 
 The core clock ``clk`` enters the slice at the northeast corner and reaches
-three kinds of sink: the eight banks' clock pins, the top column's free
-flip-flops, and the flip-flops behind the top's six clock gates. Each bank
-has its own tree below its clock pin. The slice builds a trunk of placed
-buffers from the corner pin to one tap for each pair of banks, one tap for
-the top column's free flip-flops and one for each clock gate, and the tree
-builder adds the trees below the top column's taps. The configuration ring clock ``ring_clk`` has a small tree of
+four kinds of sink: the eight banks' clock pins, the top column's free
+flip-flops, the flip-flops behind the top's six clock gates, and the bank
+reset registers, which stand in the central channel beside their banks.
+Each bank has its own tree below its clock pin. The slice builds a trunk of
+placed buffers from the corner pin to one tap for each pair of banks, one
+for the reset registers of each pair, one for the top column's free
+flip-flops and one for each clock gate, and the tree builder adds the trees
+below the top column's taps. The configuration ring clock ``ring_clk`` has a small tree of
 its own. ``flow/slice/cts.tcl`` builds all of it and
 ``flow/slice/clock.tcl`` measures it.
 
@@ -22,7 +24,8 @@ along the channel. Every leaf is a tap buffer in the channel between the
 north and south bank of one position, and drives those two clock pins, 5 um
 away on either side. Every bank tap is therefore the same number of buffers
 and the same length of wire from the corner pin, and the taps track each
-other across corners.
+other across corners. The reset registers of each pair of banks hang on a
+small tap of their own, fed beside the pair's bank tap.
 
 The column's taps hang on the westmost branch point, 158 um from the
 column's edge. One tap takes the free flip-flops and each of the six clock
@@ -42,6 +45,9 @@ again, and a gate's branch gets a tree only when it is named.
    * - bank taps and the clock-gate taps
      - ``BUFx8_ASAP7_75t_SL``
      - one at each pair of banks
+   * - reset register taps
+     - ``BUFx4_ASAP7_75t_SL``
+     - one at each pair of banks
    * - free flip-flop tap and the tree builder's root
      - ``BUFx16f_ASAP7_75t_SL``
      -
@@ -58,13 +64,14 @@ Balance
 -------
 
 A bank's flip-flops and macros lie between the early and late clock tree
-paths of its Liberty view past its clock pin, 121 to 197 ps at the slow
-corner and 82 to 151 ps at the fast corner for the bank views in use. The
-balance works on arrivals midway between early and late, at the slow corner,
-in three groups:
+paths of its Liberty view past its clock pin, 121 to 214 ps at the slow
+corner and 82 to 165 ps at the fast corner for the bank views in use (run
+P). The balance works on arrivals midway between early and late, at the
+slow corner, in two steps:
 
-- the free flip-flops of the column and those behind each gate are balanced
-  on their means, with delay buffers ahead of the earlier groups' taps;
+- the free flip-flops of the column, those behind each gate and the reset
+  registers of each pair of banks are balanced on their means, with delay
+  buffers ahead of the earlier groups' taps;
 - each pair of banks is then delayed until its latest register, its clock
   pin plus the late clock tree path, meets the column's latest register.
 
@@ -73,6 +80,16 @@ delay at the column's own and puts each bank's mean within about 25 ps of
 the column's, inside the 30 ps that the bank's budgets allow for it. The
 script adds one delay buffer for about 21 ps, measures each group again
 after every round and stops when a round adds nothing.
+
+The reset registers stand up to 540 um east of the column, each beside
+its bank's ``rst_n`` pin. As sinks of the column's tap they made the column's
+tree span the channel: on the fourth run's placement the top's registers
+spread from 548.8 to 677.4 ps at SS, and the insertion over both levels
+reached 687.2 ps. On taps of their own, nine or ten delay buffers each
+bring them to the column's mean, the top's registers span 524.6 to
+560.9 ps, and the insertion over both levels is 582.3 ps with a skew of
+98.7 ps (stage report before repair, placement parasitics). The banks' own
+spread of 93 ps past their clock pins is most of that skew.
 
 The gated flip-flops that feed and read the buses sit beside the banks'
 west pins, which keeps their branches as short as the rest. Placed where

@@ -79,6 +79,69 @@ registers, port registers within 17.9 ps of the mean and a clock slew of
 and uses 66 ps of the 100 ps of skew that both levels share, the SRAMs
 included.
 
+Run P's routed layout spreads further. ``scripts/bank_clock_groups.tcl``
+on its final database and SPEF reads the registers by the clock gate above
+them, with the port's driver left out as in the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - SS, earliest to latest
+     - SS spread
+     - FF spread
+   * - free
+     - 894
+     - 160.4 to 178.3 ps
+     - 17.9 ps
+     - 14.0 ps
+   * - decode gate
+     - 640
+     - 146.9 to 163.2 ps
+     - 16.2 ps
+     - 15.1 ps
+   * - output gate
+     - 640
+     - 156.8 to 205.1 ps
+     - 48.3 ps
+     - 47.2 ps
+   * - write gate
+     - 590
+     - 127.9 to 180.9 ps
+     - 53.1 ps
+     - 40.3 ps
+   * - read gate
+     - 580
+     - 166.0 to 190.9 ps
+     - 24.8 ps
+     - 23.0 ps
+   * - SRAMs
+     - 7
+     - 122.6 to 135.3 ps
+     - 12.7 ps
+     - 22.2 ps
+   * - all
+     - 3,351
+     - 122.6 to 205.1 ps
+     - 82.5 ps
+     - 66.8 ps
+
+The group means lie within about 20 ps of each other, so the skew comes from
+the output and write gates' own trees. Their registers stand in columns
+across the bank, and the tree builder stops those trees one level below the
+gate, with one buffer driving about eleven leaf buffers over nets up to 100
+um long (read on the clock-tree database of a repeat of run P's tree stage).
+A trial split each branch into parts at most 75 um across, each on a tap of
+its own, and balanced the parts with delay buffers, on run P's placement
+with the tree stage alone (its script was not kept). The flip-flops then
+spanned 42.2 ps at SS, but 60 ps later than before while the SRAMs stayed
+where they were, so the skew over both fell only from 89.9 to 79.5 ps at
+that stage, and setup after the stage's repair fell from -2.84 ps to -32.79
+ps at the write gate's enable. It was not adopted. A better tree needs the
+delay ahead of the gates, shallow trees after them, and a new aim for the
+SRAMs' lead at SS.
+
 Feed-through bound
 ------------------
 
