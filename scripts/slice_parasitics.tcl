@@ -49,7 +49,11 @@ if {$routed} {
   fail "$source is routed, so its extracted SPEF must be used instead of an estimate"
 }
 
+# Clock wires are estimated on M5, as in the flow's stages, since the
+# platform's stack average of 51 ohm/um reads the slice's clock 120 to
+# 170 ps later.
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $out/sbuf_slice.spef
 write_verilog $out/sbuf_slice.v
 puts "slice parasitics: wrote $out/sbuf_slice.v and $out/sbuf_slice.spef, estimated from the placement of $source"
