@@ -46,14 +46,24 @@ proc read_constraints {} {
 # cells bar elsewhere: the second run strung five or six buffers on each of
 # about 3,500 ingress inputs, whose budget starts at 0 ps from the mean
 # clock arrival.
+#
+# The reset pins are clocked inputs in shift mode, where the tester holds
+# them from the mean clock arrival and the synchronizers' first stages keep
+# their hold checks, so hold repair takes them as shift mode does. Their
+# setup stays bounded by the functional maximum delay.
 proc repair_hold {} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   if {[llength $delay_cells] == 0} {
     error "no delay cell found for hold repair"
   }
+  set resets [get_ports {rst_n ring_rst_n}]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
+  unset_path_exceptions -hold -from $resets
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 10
   set_dont_use $delay_cells
+  set_false_path -hold -from $resets
 }
 
 proc read_slice {stage} {
