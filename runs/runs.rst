@@ -353,3 +353,21 @@ The run records give the paths and the reasons.
      - not routed
      - not routed
      - 187,838, macros included
+   * - slice clock tree 4, reset register taps (commit 8eaee75), six threads
+     - slice
+     - clock tree, repaired (84 minutes)
+     - -51.9
+     - -9,813.7
+     - +7.1, 1,448 hold buffers
+     - not routed
+     - not routed
+     - 188,114, macros included
+   * - slice global route 4
+     - slice
+     - global route, repaired (53 minutes)
+     - -23.3
+     - -1,230.3
+     - +7.3
+     - 0
+     - not routed
+     - 188,128, macros included

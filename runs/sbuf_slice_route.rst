@@ -320,7 +320,88 @@ levels at SS (``4_cts_clock.txt``): the top's registers 548.8 to 677.4 ps,
 the banks' clock pins 467.7 to 473.5 ps and their registers 588.6 to
 687.2 ps. In the third run the top's registers spanned 530.1 to 571.1 ps,
 so the top's own tree spreads three times as far on this placement. The
-stage was still repairing at this landing, which ends it.
+stage was still repairing at that landing, which ended it.
 Whether this placement routes is judged only by the detailed router, which
 has not run on any of these trials. ``runs/sbuf_slice_place.png`` is drawn
 from it (``make slice-image``).
+
+Fourth run: reset register taps
+-------------------------------
+
+The spread of the fourth run's tree came with the bank reset registers. The
+placer puts each beside its bank's ``rst_n`` pin in the central channel, up
+to 540 um east of the column, and as sinks of the column's tap they made the
+tree builder span the channel. They arrived at 548.8 to 649.6 ps, and the
+column's own flip-flops at 571.4 to 677.4 ps, latest at the column's north
+and south ends, 150 um from the tap (read on a repeat of the stage's tree,
+without its repair). The third run's placement also had them in the
+channel, where its tree spread the top's registers over 41.0 ps. The tree
+stage now gives the reset registers of each pair of banks a tap of their
+own beside the pair's bank tap, balanced to the column's mean with nine or
+ten delay buffers (commit 8eaee75). The fourth run's tree stage was started
+again on the same placement with that change, on six threads (5,022 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, stage report before repair
+     - one tap for the column
+     - reset register taps
+   * - top registers
+     - 548.8 to 677.4 ps
+     - 524.6 to 560.9 ps
+   * - banks' clock pins
+     - 467.7 to 473.5 ps
+     - 362.7 to 368.6 ps
+   * - banks' registers
+     - 588.6 to 687.2 ps
+     - 483.6 to 582.3 ps
+   * - insertion, both levels
+     - 687.2 ps
+     - 582.3 ps
+   * - skew, both levels
+     - 138.4 ps
+     - 98.7 ps (89.1 ps at FF)
+   * - setup WNS, TNS
+     - -117.99 ps, -66,347.9 ps
+     - -57.86 ps, -26,173.7 ps
+   * - hold WNS
+     - -100.93 ps
+     - -91.16 ps
+
+The bank taps now need no delay buffers: the banks' own spread of 93 ps past
+their clock pins, from their views, is most of the skew that remains. After
+repair the stage read -51.9 ps of setup (``g_row[1].u_launch.east_wr_index[1]``,
+TNS -9,813.7 ps) and +7.1 ps of hold, with 1,448 hold buffers and 545 cells
+resized.
+
+The project's checks ran on that database, the slice's wires estimated from
+placement (clock wires on M5, as in the stages, commit cedda41) and each
+bank's from its routed SPEF:
+
+- ``make own-clock-tree``: PASS, insertion 581.5 ps, skew 93.4 ps over both
+  levels at SS, the top's registers 521.4 to 558.8 ps and the banks' 488.0
+  to 581.5 ps. With the platform's clock wire of 51 ohm/um the same check
+  read 743.4 ps and 136.5 ps.
+- ``make own-flat-timing``: functional mode -51.9 ps setup at SS (TNS
+  -11,007.9 ps, 750 endpoints) and +3.5 ps hold at FF (at SRAM write-data
+  inputs inside the banks); shift mode +583.0 ps setup and -51.3 ps hold,
+  from ``rst_n`` to the core reset synchronizer's first stage, with
+  ``ring_rst_n`` to the ring's at -4.8 ps. The flow's functional SDC makes
+  both reset pins asynchronous with no hold check, while shift mode drives
+  them from the mean clock arrival, so the flow never repaired them. Hold
+  repair now takes them as shift mode does (commit f5149bf); the fourth run
+  was made before that change.
+- ``make own-bus-plan`` (``doc/bus_plan.rst`` written from those sessions):
+  FAIL, 8 negative segment slacks, every segment of both eastbound buses, at
+  -27.7 ps in row 0 and -38.8 ps in row 1, on paths from the launch
+  registers into the banks.
+
+Global routing of the fourth run (3,186 s on six threads) ended with no
+overflow after four extra passes, at 22.4% of the layers' resources. Setup
+read -21.11 ps (TNS -439.2 ps) before repair and -23.3 ps (TNS -1,230.3 ps,
+``u_queue_manager.g_multicast[0].u_queue.queue_pointer[10]``) after it, with
+hold at +7.3 ps and 29 hold buffers. On the routed estimate the stage's clock
+report reads insertion 549.5 ps and skew 97.3 ps over both levels at SS
+(87.8 ps at FF), the top's registers 481.6 to 512.4 ps.
+
