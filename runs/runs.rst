@@ -371,3 +371,21 @@ The run records give the paths and the reasons.
      - 0
      - not routed
      - 188,128, macros included
+   * - slice route 4, fourteen threads
+     - slice
+     - detailed routing, converged in nine passes (87 minutes)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - 188,128, macros included
+   * - slice final 4
+     - slice
+     - final, extracted
+     - -98.8
+     - -90,650.5
+     - +5.7
+     - 0
+     - 0 router markers
+     - 188,128, macros included

@@ -405,3 +405,71 @@ hold at +7.3 ps and 29 hold buffers. On the routed estimate the stage's clock
 report reads insertion 549.5 ps and skew 97.3 ps over both levels at SS
 (87.8 ps at FF), the top's registers 481.6 to 512.4 ps.
 
+Fourth run: detailed routing and final
+--------------------------------------
+
+Detailed routing of the fourth run converged, on fourteen threads, in
+5,195 s for the stage (pin access 4 minutes, the router's passes 1 h 20 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - 0
+     - 21,738
+     - 20.7
+   * - 1
+     - 5,533
+     - 22.8
+   * - 2
+     - 5,151
+     - 14.2
+   * - 3
+     - 334
+     - 7.3
+   * - 4
+     - 151
+     - 2.2
+   * - 5
+     - 40
+     - 1.5
+   * - 6, 7
+     - 34, 34
+     - 3.2, 2.7
+   * - 8
+     - 0
+     - 5.5
+
+The route stage found no marker after the router's passes, so its marker
+repair did not run, and no antenna violation. The third run's placement,
+without the blockages, had kept 6,035 markers after six passes in the
+crowded box beside the north-west bank. The final stage (fill, extraction,
+netlist) and the GDS followed; ``6_final_gds.txt`` finds the eight bank
+placements and the bank's layout below them, with the SRAM cells empty.
+``runs/sbuf_slice_route.png`` is drawn from the final layout
+(``make slice-route-image``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage report, extracted parasitics
+     - result
+   * - setup at SS
+     - -98.8 ps (``u_queue_manager.g_multicast[3].u_queue.queue_pointer[20]``),
+       TNS -90,650.5 ps
+   * - hold at FF
+     - +5.7 ps
+   * - clock, both levels, SS
+     - insertion 535.2 ps, skew 96.6 ps
+   * - design area
+     - 188,128 um2, macros included
+
+Setup lost 75 ps from the global-route estimate (-23.3 ps) to the extracted
+layout, on the queue manager's multicast pointers and the row launch
+registers, and no repair stage follows detailed routing in the slice's
+flow. ``make own-clock-tree`` on the final netlist and SPEF, with the banks'
+routed SPEF, passes: insertion 536.5 ps and skew 91.8 ps over both levels at
+SS, the top's registers 464.7 to 502.7 ps and the banks' 444.7 to 536.5 ps.
+

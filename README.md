@@ -8,26 +8,27 @@ scheduler. The top level is `sbuf_slice`. The bank partition `sbuf_bank` holds
 256 cells in five 256x128 SRAM macros and two 64x64 register files, and is
 hardened once and placed eight times.
 
-![placed slice](runs/sbuf_slice_place.png)
+![routed slice](runs/sbuf_slice_route.png)
 
 The design is not signed off. The bank is routed to GDS (run P) and its
 whole `signoff run` passes every check but the mutants, which stay open
 (`SIGNOFF OPEN sbuf_bank: 26 passed; open: mutants`): setup +2.6 ps and hold
 +2.7 ps at sign-off, DRC, LVS, routing and IR drop clean; its figures are
 recorded in `runs/signoff.csv`, written by `signoff run --record`. The slice
-is not routed: its third run's detailed routing kept 6,035 markers after six
-passes, all in one box beside the north-west bank's densest pins, and was
-stopped. Its placement now leaves that box partly free during global
-placement and drops the placer's routability passes; a fourth run on those
-scripts and the routed bank's views has not reached detailed routing. So the
-slice has no GDS, whole sign-off run or flat timing yet. Every figure below
-names the run that made it.
+is routed to GDS in its fourth run, with partial placement blockages beside
+the west banks' crowded pins and the bank reset registers on clock taps of
+their own: detailed routing converged in nine passes, and the clock tree
+meets 600 ps and 100 ps over both levels (536.5 ps and 91.8 ps at SS,
+`make own-clock-tree` on the extracted layout). Its setup misses by 98.8 ps
+on the extracted layout, since no repair follows routing in the slice's
+flow, and its first whole `signoff run` is recorded in
+runs/sbuf_slice_route.rst. Every figure below names the run that made it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice at global route: setup -19.8 ps, hold +6.9 ps (estimated parasitics, run 3) | bank `signoff run` on run P; slice global route 3, runs/runs.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -98.8 ps, hold +5.7 ps (final stage report, run 4) | bank `signoff run` on run P; slice final 4, runs/sbuf_slice_route.rst |
 | sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
 | single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
 | read latency, grant to egress | 9 cycles | 8, also on the bank's gate-level netlists | bench `+test=workload`, bank gatesim |
@@ -38,8 +39,8 @@ names the run that made it.
 | bank utilization | 48% at floorplan | 49.9% placed (run 6), 52% routed (run P, flow report) | runs/sbuf_bank_place.rst, runs/sbuf_bank_eco.rst |
 | channels between partitions | 10 um | 4.99 to 9.89 um between banks and rows | `make own-floorplan-figures` on the placed slice |
 | SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 17.0% at synthesis (run 3) and 12.2% placed (trial d) | `make check-vt-bank` on run P, runs/sbuf_slice_route.rst |
-| clock insertion delay, both levels | 600 ps | slice tree 649.5 ps at SS on the bank's clock-tree views (clock tree 3), 665.7 ps on run N's routed views (trial a's placement), 687.2 ps on run P's (place 4); stage reports before repair, placement parasitics | runs/sbuf_slice_route.rst |
-| clock skew, both levels | 100 ps | 162.2 ps at SS (clock tree 3), 149.5 ps (trial a's tree), 138.4 ps (place 4's tree, the top's registers alone spanning 128.6 ps); stage reports | runs/sbuf_slice_route.rst |
+| clock insertion delay, both levels | 600 ps | 536.5 ps at SS on slice run 4's extracted layout with run P's banks | `make own-clock-tree`, runs/sbuf_slice_route.rst |
+| clock skew, both levels | 100 ps | 91.8 ps at SS on the same layout, of which the banks' own spread is 82.5 ps (run P) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
 | static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice not measured | bank `signoff run` on run P |
 | DRC, LVS | clean | bank clean (run P) | bank `signoff run` on run P |
 | mutants caught | 26 of 30, 14 of 20 control | slice 30/30 and 17/20 (CI on 569f5b1); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
@@ -54,35 +55,38 @@ first synthesis.
 
 Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 
-- The slice is not routed. Its third run's detailed routing
-  (runs/sbuf_slice_route.rst) fell from 27,579 violations to 6,035 in six
-  passes and was stopped, every marker in the 30 um of the column west of
-  the north-west bank's densest pins (about 140 in each 10 um of edge),
-  where the row registers and other logic filled 10 um tiles to 77% to 83%.
-  The placement now holds global placement to 20% there with partial
-  blockages (trial d halved that box's pins), and drops the placer's
-  routability passes, whose congestion estimate read the banks as overflow.
-  No detailed routing has run on either change. The slice's GDS, whole
-  sign-off run, flat timing, clock-tree check across both levels and bus
-  plan wait for a routed run.
-- The slice's clock tree reads 649.5 to 687.2 ps of insertion and 138.4 to
-  162.2 ps of skew over both levels in its stage reports, against 600 ps and
-  100 ps; on the fourth placement the top's own registers span 128.6 ps
-  (41.0 ps in the third run). The trunk has not been changed for it.
-- Trial d placed at -24.85 ps with ideal clocks and the fourth run, on the
-  same scripts and run P's views, at -33.23 ps (trial a, without the
-  blockages, at +0.28 ps): the row launch registers' paths lengthened once
-  other logic left the crowded box.
+- The slice's setup misses by 98.8 ps on its extracted layout (TNS
+  -90,650.5 ps), on the queue manager's multicast pointers and the row launch
+  registers. Global routing estimated -23.3 ps, and the slice's flow has no
+  repair stage after detailed routing, as the bank's has; one is the next
+  step, on the routed database.
+- The slice's routing depends on the partial blockages beside the west
+  banks' crowded pins: the third run, without them, kept 6,035 markers after
+  six passes in that box.
+- The fourth run's placement costs setup: -33.23 ps with ideal clocks
+  against +0.28 ps without the blockages (trial a), and -23.3 ps at global
+  route, on the row launch registers and the queue manager's pointers.
+- The skew over both levels leaves little margin: the banks' own registers
+  and SRAMs spread 82.5 ps at SS on run P's routed layout, mostly inside the
+  output and write gates' trees, whose registers stand in columns across
+  the bank. A trial of split, balanced branches in the bank narrowed its
+  flip-flops but moved them away from the SRAMs and cost 30 ps of setup,
+  and was not adopted (runs/sbuf_bank_route.rst).
+- Flat timing on the fourth run's clock-tree database found shift-mode hold
+  51.3 ps short from `rst_n` to the core reset synchronizer, which the flow's
+  functional SDC left unrepaired. Hold repair now covers both reset pins
+  (commit f5149bf), but the fourth run was made before it, and no slice
+  stage has run with it.
 - Six of the bank's mutant survivors sit in ECC decode paths that error
   injection cannot reach (it covers bits 0 and 1 of data word 0 only). A word
   and bit select in the injection register would reach them, but the design
   is not changed to catch a mutant, so they stay listed in `signoff/pending`.
-- The bank's hold slack is +2.7 ps at its SRAM inputs on its own; the slice
-  reads a bank's hold 4 to 6 ps worse, and flat timing has not run on run P.
-- The RTL is not frozen: the slice has not yet been routed on its last
-  change (commit 6a07fd6), a kept reset register for each bank beside its
-  pins, where synthesis had merged the eight into one flip-flop whose paths
-  to the far banks missed setup by 63 ps after the tree.
+- The bank's hold slack is +2.7 ps at its SRAM inputs on its own; flat
+  timing with run P's banks read +3.5 ps there on estimated slice wires.
+- The RTL is not frozen. The slice is routed on its last change (commit
+  6a07fd6, a kept reset register for each bank), but misses setup by 98.8 ps
+  on the queue manager's pointers before any repair after routing; whether
+  that repair closes them decides whether those paths need RTL work first.
 
 ## Using it
 
