@@ -58,23 +58,21 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the two-stage synchroniser of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets while the chains shift"
-
 # register handshake between the ring and the core
+# Synthesis merges the core_up register into the first bank reset register,
+# since both take the core reset one cycle late, so core_up leaves as
+# bank_rst_n[0].
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.config_request*", "u_ring_node.status_request*",
         "u_ring_crossing.config_acknowledge*", "u_ring_crossing.status_acknowledge*",
-        "u_ring_crossing.core_up*"]
+        "bank_rst_n[0]"]
 reason = "request, acknowledge and core_up levels, each through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.config_select*", "u_ring_node.config_data*", "u_ring_crossing.status_data*"]
+from = ["u_ring_node.config_select*", "u_ring_node.config_data*", "u_ring_node.status_select*",
+        "u_ring_crossing.status_data*"]
 reason = "held while the request is up and loaded only once the request has passed its synchroniser"
 
 # scan
