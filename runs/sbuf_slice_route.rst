@@ -473,3 +473,81 @@ flow. ``make own-clock-tree`` on the final netlist and SPEF, with the banks'
 routed SPEF, passes: insertion 536.5 ps and skew 91.8 ps over both levels at
 SS, the top's registers 464.7 to 502.7 ps and the banks' 444.7 to 536.5 ps.
 
+Fourth run: first sign-off
+--------------------------
+
+``signoff run signoff/sbuf_slice.toml -j 8`` ran on the fourth run's final
+database and GDS, with run P's bank views, from the fourth run's scripts
+(commit cedda41's slice flow). It had not ended at this landing, which ends
+it, so it gave no verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - PASS, 2 of 2
+   * - size, placement, structure, design
+     - PASS (2, 4, 6 and 14 items)
+   * - crossings
+     - FAIL, 3 of 6: entries that matched nothing (below)
+   * - equiv
+     - PASS, 6 of 6, compared with ``scan_en`` at 0
+   * - grid
+     - PASS, 7 of 7
+   * - bench, coverage, mutants
+     - PASS (16, 3 and 2 items)
+   * - parasitics, corners, macros
+     - PASS (3, 11 and 7 items)
+   * - electrical
+     - FAIL, 7 of 13: slew at every corner in both modes
+   * - slack
+     - FAIL, 26 of 30: setup in functional mode at SS, hold in shift mode at SS, TT and FF
+   * - gatesim
+     - PASS, 24 of 24
+   * - power
+     - PASS, 4 of 4, the banks by their Liberty views
+   * - ir
+     - PASS, 2 of 2
+   * - lvs
+     - PASS, 7 of 7
+   * - rtl, clocks, sdc, constrained, exceptions, routing, drc, levels, goals, faults, record
+     - not finished: at this landing, which ends the run, DRC and routing were still in their tiles and two timing sessions still open
+
+The crossings check failed on its configuration. Synthesis merges the ring
+crossing's ``core_up`` register into ``bank_rst_n[0]`` (both take the core
+reset one cycle late), so the synchroniser entry that named ``core_up``
+matched nothing and that crossing came out unlisted. The status select from
+the ring into ``status_data`` was missing from the qualified entry (64
+crossings), and the shift-mode reset entry matched nothing, since sign-off
+does not search shift mode. With the entries of commit fab0760,
+``signoff run --only crossings`` passes on the same layout (5 of 5).
+
+The slack check misses setup at SS by 98.8 ps
+(``u_queue_manager.u_scheduler.candidate[10]`` to
+``u_queue_manager.g_multicast[3].u_queue.queue_pointer[20]``, 2,039 of
+21,358 endpoints) and shift-mode hold by 32.3 to 36.9 ps from ``rst_n`` to
+the core reset synchronizer's first stage, which the flat timing had shown
+on the clock-tree database. The electrical check finds 816 pins over the
+SDC's 320 ps slew limit at SS, 11 at TT and FF (worst 485 ps). Setup, hold
+and slew need a repair stage after detailed routing, which the slice's flow
+does not have yet; the shift-mode hold is repaired in the tree and
+global-route stages from commit f5149bf on.
+
+The project's checks on the routed slice:
+
+- ``make own-clock-tree``: PASS, 536.5 ps and 91.8 ps (above).
+- ``make own-flat-timing``: functional setup -98.8 ps at SS (TNS
+  -91,212.6 ps, 2,085 endpoints), hold +3.4 ps at FF; shift setup
+  +576.7 ps, hold -33.6 ps at FF (``rst_n``). Across the bank boundary the
+  worst setup path is -10.8 ps, from ``g_row[0].u_launch.east_ln_bank[2]``
+  to ``link_entry[0]`` in the south row's last bank.
+- ``make own-bus-plan``: FAIL, every eastbound segment negative, -5.0 ps in
+  row 0 and -10.8 ps in row 1; the bus wires between banks run on M6, and
+  from the launch registers to the first bank mostly on M4, M2 and M6.
+- ``make check-vt-slice``: PASS, SLVT 13.15% of 46,457 top cells.
+- ``make check-scan-slice``: PASS, 42 chains shift their full length (8,059
+  scan flip-flops at the top and 26,752 in the banks), and the bank's 4
+  chains alone.
+

@@ -21,8 +21,11 @@ their own: detailed routing converged in nine passes, and the clock tree
 meets 600 ps and 100 ps over both levels (536.5 ps and 91.8 ps at SS,
 `make own-clock-tree` on the extracted layout). Its setup misses by 98.8 ps
 on the extracted layout, since no repair follows routing in the slice's
-flow, and its first whole `signoff run` is recorded in
-runs/sbuf_slice_route.rst. Every figure below names the run that made it.
+flow. Its first `signoff run` had passed 17 checks, LVS, IR drop,
+equivalence and the gate-level runs among them, and failed slack,
+electrical (slew) and crossings (on its configuration, since mended) when
+this landing cut it, before DRC and routing had ended
+(runs/sbuf_slice_route.rst). Every figure below names the run that made it.
 
 ## Targets and results
 
@@ -38,14 +41,14 @@ runs/sbuf_slice_route.rst. Every figure below names the run that made it.
 | DRR shares, equal quanta | equal | unicast 74.9, 66.67, 66.67% as configured; multicast at 64-byte packets 49.1% and 50.5% against 50% | bench `+test=drr` |
 | bank utilization | 48% at floorplan | 49.9% placed (run 6), 52% routed (run P, flow report) | runs/sbuf_bank_place.rst, runs/sbuf_bank_eco.rst |
 | channels between partitions | 10 um | 4.99 to 9.89 um between banks and rows | `make own-floorplan-figures` on the placed slice |
-| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 17.0% at synthesis (run 3) and 12.2% placed (trial d) | `make check-vt-bank` on run P, runs/sbuf_slice_route.rst |
+| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.15% of 46,457 cells routed (run 4) | `make check-vt-bank`, `make check-vt-slice` |
 | clock insertion delay, both levels | 600 ps | 536.5 ps at SS on slice run 4's extracted layout with run P's banks | `make own-clock-tree`, runs/sbuf_slice_route.rst |
 | clock skew, both levels | 100 ps | 91.8 ps at SS on the same layout, of which the banks' own spread is 82.5 ps (run P) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
-| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice not measured | bank `signoff run` on run P |
-| DRC, LVS | clean | bank clean (run P) | bank `signoff run` on run P |
+| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice passes (run 4) | `signoff run` on each |
+| DRC, LVS | clean | bank clean (run P); slice LVS clean, DRC not finished (run 4) | `signoff run` on each |
 | mutants caught | 26 of 30, 14 of 20 control | slice 30/30 and 17/20 (CI on 569f5b1); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
 | coverage | 90% lines and branches | passes on the slice (bank modules included) | `signoff run --only coverage`, in CI |
-| cells as placed | about 208,000 | about 251,000: 8 x 25,202 bank cells as routed (run P), 44,469 top cells placed plus 5,395 taps and end caps (slice trial d) | `make check-vt-bank` on run P, runs/runs.rst |
+| cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,457 top cells as routed (slice run 4), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
 
 The eight banks were kept (`BANKS` = 8), since at 19,362 cells a bank and
 39,415 for the top the slice was already below the estimate of 208,000 at the
