@@ -512,8 +512,10 @@ it, so it gave no verdict:
      - PASS, 2 of 2
    * - lvs
      - PASS, 7 of 7
-   * - rtl, clocks, sdc, constrained, exceptions, routing, drc, levels, goals, faults, record
-     - not finished: at this landing, which ends the run, DRC and routing were still in their tiles and two timing sessions still open
+   * - routing
+     - PASS, 5 of 5, after 3,354 s
+   * - rtl, clocks, sdc, constrained, exceptions, drc, levels, goals, faults, record
+     - not finished: at this landing, which ends the run, DRC was still in its tiles and two timing sessions still open
 
 The crossings check failed on its configuration. Synthesis merges the ring
 crossing's ``core_up`` register into ``bank_rst_n[0]`` (both take the core

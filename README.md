@@ -21,10 +21,10 @@ their own: detailed routing converged in nine passes, and the clock tree
 meets 600 ps and 100 ps over both levels (536.5 ps and 91.8 ps at SS,
 `make own-clock-tree` on the extracted layout). Its setup misses by 98.8 ps
 on the extracted layout, since no repair follows routing in the slice's
-flow. Its first `signoff run` had passed 17 checks, LVS, IR drop,
+flow. Its first `signoff run` had passed 18 checks, LVS, routing, IR drop,
 equivalence and the gate-level runs among them, and failed slack,
 electrical (slew) and crossings (on its configuration, since mended) when
-this landing cut it, before DRC and routing had ended
+this landing cut it, before DRC had ended
 (runs/sbuf_slice_route.rst). Every figure below names the run that made it.
 
 ## Targets and results
