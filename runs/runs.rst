@@ -353,6 +353,24 @@ The run records give the paths and the reasons.
      - not routed
      - not routed
      - 187,838, macros included
+   * - bank clock tree trial, branches split into parts of at most 75 um, balanced (script not kept)
+     - bank
+     - clock tree, on run P's placement, three threads
+     - -32.79
+     - -1,128.2
+     - +12.87
+     - not routed
+     - not routed
+     - not kept: skew over flip-flops and SRAMs 79.5 ps against 89.9 ps
+   * - slice tree trials on run 4's placement: reset register taps with one column tap, and with four column bands
+     - slice
+     - clock tree before repair, two threads
+     - -55.50 and -61.65
+     - -24,454 and -25,445
+     - -91.63 and -92.42
+     - not routed
+     - not routed
+     - the reset register taps adopted (commit 8eaee75), the bands dropped
    * - slice clock tree 4, reset register taps (commit 8eaee75), six threads
      - slice
      - clock tree, repaired (84 minutes)

@@ -338,8 +338,15 @@ without its repair). The third run's placement also had them in the
 channel, where its tree spread the top's registers over 41.0 ps. The tree
 stage now gives the reset registers of each pair of banks a tap of their
 own beside the pair's bank tap, balanced to the column's mean with nine or
-ten delay buffers (commit 8eaee75). The fourth run's tree stage was started
-again on the same placement with that change, on six threads (5,022 s):
+ten delay buffers (commit 8eaee75). Two trials of the tree alone, on two
+threads with the stage's script stopped before its repair, came first: the
+reset register taps with the column's registers on one tap at their centre
+read 532.4 to 566.9 ps for the top's registers and -55.50 ps of setup; with
+the column's registers split into four bands by height, each on a tap of its
+own, 542.1 to 578.1 ps and -61.65 ps, with the same insertion and skew over
+both levels. The bands were dropped, and the column keeps its one tap at the
+end of the trunk. The fourth run's tree stage was started again on the same
+placement with the reset register taps, on six threads (5,022 s):
 
 .. list-table::
    :header-rows: 1
