@@ -407,3 +407,36 @@ The run records give the paths and the reasons.
      - 0
      - 0 router markers
      - 188,128, macros included
+   * - bank rebuild at d3bfa53, four threads, route six
+     - bank
+     - whole flow from synthesis to views on a new machine (about 55 minutes)
+     - +2.7 (flow's final report)
+     - 0
+     - +2.6
+     - 0
+     - 0 router markers
+     - not read
+   * - slice clock tree 5, at d3bfa53 on the rebuilt bank
+     - slice
+     - clock tree, repaired (43 minutes; placement 8 minutes)
+     - -48.5
+     - -10,613.8
+     - +5.4
+     - 0
+     - not routed
+     - not read
+
+The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
+whose build folder was empty (stage times from ``make bank-final
+bank-views THREADS=4``: global route 659 s, detailed route 1,017 s, repair
+after routing 70 s and 1,278 s, final 52 s). ``signoff run
+signoff/sbuf_bank.toml -j 8`` (sign-off 1.6d) on it ended ``SIGNOFF OPEN
+sbuf_bank (not signed off): 27 passed; open: mutants``, with
+``setup_slack_ns=0.002603 hold_slack_ns=0.002628 power_mw=61.821``; run
+P's record read 0.002581, 0.002731 and 61.866, so the rebuild is close to
+run P but not the same to the last picosecond. The slice's fifth run
+started on those views with the scripts of d3bfa53, shift-mode hold repair
+of the reset pins included: its tree stage read -48.5 ps of setup (TNS
+-10,613.8 ps) and +5.4 ps of hold at FF, with 1,461 hold buffers and 540
+cells resized. Its global route was started and had not ended at this
+landing, which ends it; no routed result of the fifth run exists yet.
