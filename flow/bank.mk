@@ -28,7 +28,7 @@ define bank_stage
 endef
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-global-place bank-place bank-cts \
-	bank-global-route bank-route bank-eco bank-final bank-abstract bank-views bank-image ci-bank \
+	bank-global-route bank-route bank-eco bank-final bank-abstract bank-views bank-views-commit bank-image ci-bank \
 	check-floorplan check-floorplan-bad signoff-bank signoff-bank-early clean-bank
 
 # synthesis
@@ -107,9 +107,10 @@ $(BANK)/global_route.odb: $(BANK)/global_route.hash | $(BANK)/cts.odb
 
 bank-global-route: $(BANK)/global_route.odb
 
-# Detailed routing takes six threads of its own. THREADS stays as it was
-# for the earlier stages, since global placement depends on it.
-BANK_ROUTE_THREADS := 6
+# Detailed routing, in the route stage and after the repair, takes
+# fourteen threads of its own. THREADS stays as it was for the earlier
+# stages, since global placement depends on it.
+BANK_ROUTE_THREADS := 14
 
 # detailed route
 $(BANK)/route.hash: $(BANK)/global_route.hash FORCE
@@ -128,7 +129,7 @@ $(BANK)/eco.hash: $(BANK)/route.hash FORCE
 
 $(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/route.odb
 	$(call bank_stage,eco)
-	$(call bank_stage,eco_apply)
+	$(call bank_stage,eco_apply,$(BANK_ROUTE_THREADS))
 
 bank-eco: $(BANK)/eco.odb
 
@@ -189,6 +190,15 @@ $(BANK)/sbuf_bank.gds: $(BANK)/final.gds
 	cp $< $@
 
 bank-views: $(BANK)/sbuf_bank.lef $(BANK)/sbuf_bank_slow.lib $(BANK)/sbuf_bank_typical.lib $(BANK)/sbuf_bank_fast.lib $(BANK)/sbuf_bank.gds
+
+# The abstract and timing views go into views/sbuf_bank, from where the
+# slice reads them; the bank's sign-off ([[rebuilt]] in
+# signoff/sbuf_bank.toml) checks that a build gives them again.
+BANK_VIEWS := sbuf_bank.lef sbuf_bank_slow.lib sbuf_bank_typical.lib sbuf_bank_fast.lib
+
+bank-views-commit: bank-views
+	@mkdir -p views/sbuf_bank
+	cp $(addprefix $(BANK)/,$(BANK_VIEWS)) views/sbuf_bank/
 
 # layout picture
 runs/sbuf_bank_place.png: $(BANK)/place.hash flow/bank/image.tcl flow/bank/image.py | $(BANK)/place.odb

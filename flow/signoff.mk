@@ -11,11 +11,11 @@ OWN_JOBS ?= 2
 # inputs
 OWN_BANK_NETLIST ?= $(BUILD)/sbuf_bank/final.v
 OWN_BANK_SPEF ?= $(BUILD)/sbuf_bank/final.spef
-OWN_BANK_LIB ?= $(BUILD)/sbuf_bank/sbuf_bank_slow.lib
+OWN_BANK_LIB ?= views/sbuf_bank/sbuf_bank_slow.lib
 OWN_BANK_PLACED ?= $(BUILD)/sbuf_bank/place.odb
 OWN_SDC_func ?= constraints/sbuf_slice_func.sdc
 OWN_SDC_shift ?= constraints/sbuf_slice_shift.sdc
-OWN_SLICE_DB ?= $(lastword $(wildcard $(addprefix $(BUILD)/sbuf_slice/,3_place.odb 4_cts.odb 5_1_global_route.odb 5_2_route.odb 6_final.odb)))
+OWN_SLICE_DB ?= $(lastword $(wildcard $(addprefix $(BUILD)/sbuf_slice/,3_place.odb 4_cts.odb 5_1_global_route.odb 5_2_route.odb 5_3_eco.odb 6_final.odb)))
 
 # Until the slice has its own extracted SPEF, its netlist and parasitics come
 # from the latest unrouted database, with wires estimated from placement.

@@ -1,8 +1,13 @@
 SLICE := $(BUILD)/sbuf_slice
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_SDC := constraints/sbuf_slice_func.sdc constraints/sbuf_slice_shift.sdc
-SLICE_BANK := $(BUILD)/sbuf_bank
-SLICE_BANK_LIBS := $(wildcard $(SLICE_BANK)/sbuf_bank_slow.lib $(SLICE_BANK)/sbuf_bank_fast.lib)
+# The bank's abstract and timing views are the committed ones in
+# views/sbuf_bank (make bank-views-commit), so that the slice can start
+# while the bank is built; the bank's sign-off checks that its build gives
+# them again. Its layout comes from the bank's build.
+SLICE_BANK := views/sbuf_bank
+SLICE_BANK_LIBS := $(SLICE_BANK)/sbuf_bank_slow.lib $(SLICE_BANK)/sbuf_bank_fast.lib
+SLICE_BANK_GDS := $(BUILD)/sbuf_bank/sbuf_bank.gds
 
 # as for the bank, the platform's list goes on the command line
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -18,7 +23,7 @@ SLICE_ORFS_REPORTS := $(SLICE)/orfs/reports/asap7/sbuf_slice/base
 export SLICE_BUILD := $(SLICE)
 export SLICE_BANK
 export SLICE_BANK_LEF := $(SLICE_BANK)/sbuf_bank.lef
-export SLICE_BANK_LIB := $(wildcard $(SLICE_BANK)/sbuf_bank_slow.lib)
+export SLICE_BANK_LIB := $(SLICE_BANK)/sbuf_bank_slow.lib
 
 export SLICE_DONT_USE
 
@@ -30,7 +35,7 @@ define slice_stage
 endef
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-image \
-	slice-cts slice-global-route slice-route slice-final slice-route-image \
+	slice-cts slice-global-route slice-route slice-eco slice-final slice-route-image \
 	slice-bumps signoff-slice signoff-slice-early ci-slice-early clean-slice
 
 # synthesis of the top alone
@@ -101,8 +106,9 @@ $(SLICE)/5_1_global_route.odb: $(SLICE)/global_route.hash | $(SLICE)/4_cts.odb
 
 slice-global-route: $(SLICE)/5_1_global_route.odb
 
-# Detailed routing takes eight threads of its own.
-SLICE_ROUTE_THREADS := 8
+# Detailed routing, in the route stage and after the repair, takes
+# fourteen threads of its own.
+SLICE_ROUTE_THREADS := 14
 
 # detailed route
 $(SLICE)/route.hash: $(SLICE)/global_route.hash FORCE
@@ -113,11 +119,24 @@ $(SLICE)/5_2_route.odb: $(SLICE)/route.hash | $(SLICE)/5_1_global_route.odb
 
 slice-route: $(SLICE)/5_2_route.odb
 
-# fill, final database, netlist and parasitics
-$(SLICE)/final.hash: $(SLICE)/route.hash FORCE
-	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,)
+# repair after routing, on extracted parasitics
+# The SPEF is written in a session of its own, since extraction drops the
+# router's patches from the database in memory; the repair reads the
+# routed database afresh beside it and routes the nets it changed.
+$(SLICE)/eco.hash: $(SLICE)/route.hash FORCE
+	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/eco.tcl,)
 
-$(SLICE)/6_final.odb: $(SLICE)/final.hash | $(SLICE)/5_2_route.odb
+$(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.odb
+	$(call slice_stage,eco_extract)
+	$(call slice_stage,eco,$(SLICE_ROUTE_THREADS))
+
+slice-eco: $(SLICE)/5_3_eco.odb
+
+# fill, final database, netlist and parasitics
+$(SLICE)/final.hash: $(SLICE)/eco.hash FORCE
+	$(call stamp,$(SLICE)/eco.hash flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,)
+
+$(SLICE)/6_final.odb: $(SLICE)/final.hash | $(SLICE)/5_3_eco.odb
 	$(call slice_stage,final)
 
 # The GDS is streamed from the final DEF as for the bank, with the bank's
@@ -128,9 +147,9 @@ SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(SLICE_BANK)/sbuf_bank.lef
 SLICE_GDS := $(foreach flavour,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-	$(SLICE_BANK)/sbuf_bank.gds
+	$(SLICE_BANK_GDS)
 
-$(SLICE)/6_final.gds: $(SLICE)/final.hash $(SLICE_BANK)/sbuf_bank.gds | $(SLICE)/6_final.odb
+$(SLICE)/6_final.gds: $(SLICE)/final.hash $(SLICE_BANK_GDS) | $(SLICE)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 		--output $(SLICE)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE)
 	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'gds: %e s' klayout -zz -rd design_name=sbuf_slice \
@@ -166,11 +185,8 @@ signoff-slice: $(SLICE)/6_final.gds
 signoff-slice-early: $(SLICE)/1_synth.v
 	signoff run signoff/sbuf_slice.toml --early $(SLICE)/1_synth.v --out $(BUILD)/signoff/sbuf_slice.early
 
-# CI has no routed bank, so the slice is judged with views of the placed one.
-ci-slice-early:
-	$(MAKE) --no-print-directory BANK_VIEW_SOURCE=global_place \
-		$(SLICE_BANK)/sbuf_bank.lef $(SLICE_BANK)/sbuf_bank_slow.lib
-	$(MAKE) --no-print-directory signoff-slice-early
+# CI has no routed bank; the slice is judged with the committed views.
+ci-slice-early: signoff-slice-early
 
 clean-slice:
 	rm -rf $(SLICE)

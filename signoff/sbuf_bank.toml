@@ -77,3 +77,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# the abstract and timing views that the slice reads, committed from a
+# build of this flow (make bank-views-commit)
+[[rebuilt]]
+committed = "views/sbuf_bank/sbuf_bank.lef"
+built = "build/sbuf_bank/sbuf_bank.lef"
+
+[[rebuilt]]
+committed = "views/sbuf_bank/sbuf_bank_*.lib"
+built = "build/sbuf_bank/sbuf_bank_*.lib"

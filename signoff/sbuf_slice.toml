@@ -35,12 +35,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# hardened bank, from its own flow
+# hardened bank: its committed views (views/sbuf_bank) and its built layout
 [[macro]]
 name = "sbuf_bank"
-lef = "build/sbuf_bank/sbuf_bank.lef"
+lef = "views/sbuf_bank/sbuf_bank.lef"
 gds = "build/sbuf_bank/sbuf_bank.gds"
-lib = { slow = "build/sbuf_bank/sbuf_bank_slow.lib", typical = "build/sbuf_bank/sbuf_bank_typical.lib", fast = "build/sbuf_bank/sbuf_bank_fast.lib" }
+lib = { slow = "views/sbuf_bank/sbuf_bank_slow.lib", typical = "views/sbuf_bank/sbuf_bank_typical.lib", fast = "views/sbuf_bank/sbuf_bank_fast.lib" }
 
 # the bank's SRAMs
 [[macro]]

@@ -8,13 +8,13 @@ export SDC_FILE = constraints/sbuf_slice_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # the bank is a hardened macro
-# Synthesis keeps it a black box. Its abstract and, once built, its slow
-# timing view come from the bank's own flow. The bank's SRAMs are named too,
+# Synthesis keeps it a black box. Its abstract and slow timing view are
+# the committed views that the bank's own flow writes. The bank's SRAMs are named too,
 # because slang reads the bank's files, and any Liberty here makes ORFS treat
 # every library cell, the clock gate's ICG among them, as a black box.
 export SYNTH_BLACKBOXES = sbuf_bank
-export SLICE_BANK_LEF ?= build/sbuf_bank/sbuf_bank.lef
-export SLICE_BANK_LIB ?= $(wildcard build/sbuf_bank/sbuf_bank_slow.lib)
+export SLICE_BANK_LEF ?= views/sbuf_bank/sbuf_bank.lef
+export SLICE_BANK_LIB ?= views/sbuf_bank/sbuf_bank_slow.lib
 export ADDITIONAL_LEFS = $(SLICE_BANK_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \

@@ -250,6 +250,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $roots { $net getName }]] \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load -repair_clock_nets
 detailed_placement
+elapsed "clock trees"
 connect_supplies
 
 set_propagated_clock [all_clocks]
@@ -363,6 +364,7 @@ for {set round 0} {$round < 6} {incr round} {
   if {$delays in $seen} break
   lappend seen $delays
 }
+elapsed "balance" 1
 connect_supplies
 
 # port budgets from the built tree
@@ -390,8 +392,11 @@ report_worst_slack -min >> $build/reports/4_cts_before_repair.txt
 # 0.4 s in placement, so setup repair takes the worst tenth of the failing
 # endpoints, five passes each. Hold repair runs to the end.
 repair_design
+elapsed "design repair" 1
 repair_timing -setup -repair_tns 10 -max_passes 5
+elapsed "setup repair" 1
 repair_hold
+elapsed "hold repair" 1
 
 # detailed placement
 detailed_placement

@@ -1,6 +1,6 @@
 source flow/slice/setup.tcl
 set ::clock_tree_built 1
-read_slice 5_2_route
+read_slice 5_3_eco
 source flow/slice/cells.tcl
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]

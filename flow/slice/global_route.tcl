@@ -4,25 +4,14 @@ read_slice 4_cts
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 
-# routing layers
-# Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry only the
-# supply mesh. The column's north-south traffic between the ingress pins and
-# the south row overflowed M3, M5 and M7 (by 1,120, 541 and 237 tracks over a
-# band from 170 to 200 um) with 25% of every layer held back, so the
-# vertical layers keep 10% and M4 and M6 15%.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.10
+set_slice_routing_layers
 
 # global route
 # Resistance-aware routing keeps the bus runs and the clock trunk on the
 # wider upper layers.
 pin_access
 global_route -resistance_aware -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+elapsed "global route"
 estimate_parasitics -global_routing
 
 # The SDC is read again on the routed estimate, since the port budgets take
@@ -38,12 +27,16 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 
 # repair on the routed estimate, with setup effort capped as after the tree
 repair_design
+elapsed "design repair" 1
 repair_timing -setup -repair_tns 10 -max_passes 5
+elapsed "setup repair" 1
 repair_hold
+elapsed "hold repair" 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+elapsed "incremental global route"
 check_legal
 connect_supplies
 estimate_parasitics -global_routing

@@ -53,6 +53,7 @@ if {[llength $crowded_blockages] != 2} {
 # The die is large for the top's cells, so the bins are set coarser than the
 # placer's own choice of half a million.
 global_placement -skip_io -density 0.6 -bin_grid_count 256
+elapsed "first global placement"
 source flow/slice/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 # The second placement is timing-driven only. The banks cover 86% of the
@@ -65,6 +66,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 # -164.67 ps between the two (runs/sbuf_slice_route.rst).
 # Global routing judges congestion from here on, with its layer adjustment.
 global_placement -density 0.6 -bin_grid_count 256 -timing_driven
+elapsed "timing-driven global placement"
 foreach blockage $crowded_blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -284,10 +286,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+elapsed "port buffers and first repair"
 
 # setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+elapsed "setup repair" 1
 repair_design
 detailed_placement
 check_placement -verbose

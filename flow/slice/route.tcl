@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 read_slice 5_1_global_route
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_slice_routing_layers
 
 # detailed route, within the layers set above
 # The second run left one marker from its sixteenth pass on, each pass taking
@@ -11,18 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # of any marker left are routed once more from their guides.
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/logs/route_maze.log \
   -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
-
-# The router's own count of markers comes from its report, which lists
-# one violation a marker.
-proc router_markers {report} {
-  if {![file exists $report]} {
-    error "the router wrote no report $report"
-  }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  return $text
-}
+elapsed "detailed route"
 
 # the database after the router's passes, kept so that a failing repair
 # below can start again from it
@@ -85,27 +74,6 @@ if {$markers > 0} {
   }
   set markers [regexp -all -line {^\s*violation type:} [router_markers $build/reports/5_2_route_drc.rpt]]
 }
-puts "router markers: $markers"
-if {$markers > 0} {
-  write_db $build/5_2_route_unclean.odb
-  error "detailed routing left $markers markers (see $build/reports/5_2_route_drc.rpt)"
-}
-
-# antennas
-# The kit's technology LEF states no antenna rules and its library has no
-# diode, so this is a check only.
-utl::redirectStringBegin
-check_antennas
-set antennas [utl::redirectStringEnd]
-if {![regexp {Found (\d+) net violations} $antennas -> violating]} {
-  error "antenna check gave no count: [string trim $antennas]"
-}
-if {$violating > 0} {
-  error "antenna check: $violating nets in violation"
-}
-
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
+check_routed 5_2_route $build/reports/5_2_route_drc.rpt
 connect_supplies
 write_db $build/5_2_route.odb

@@ -3,6 +3,20 @@ set build $::env(SLICE_BUILD)
 set bank $::env(SLICE_BANK)
 set flavours {L R SL}
 
+# Seconds since the session began, printed between a stage's steps so that
+# its log shows where the stage's time goes; after a repair, with the worst
+# setup slack at SS and hold slack at FF that it left.
+set ::session_start [clock milliseconds]
+proc elapsed {step {slacks 0}} {
+  set line [format "elapsed: %s at %.0f s" $step [expr {([clock milliseconds] - $::session_start) / 1000.0}]]
+  if {$slacks} {
+    append line [format ", setup %.1f ps (total %.1f ps), hold %.1f ps" [sta::worst_slack -max -scene slow] \
+      [sta::total_negative_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  }
+  puts $line
+  flush stdout
+}
+
 # physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -150,5 +164,55 @@ proc write_timing_report {stage} {
     puts [format "%s: worst %s slack at %s %.1f ps, total %.1f ps" $stage \
       [dict get {max setup min hold} $side] $corner [sta::worst_slack -$side -scene $corner] \
       [sta::total_negative_slack -$side -scene $corner]]
+  }
+}
+
+# routing layers
+# Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry only the
+# supply mesh. The column's north-south traffic between the ingress pins and
+# the south row overflowed M3, M5 and M7 (by 1,120, 541 and 237 tracks over a
+# band from 170 to 200 um) with 25% of every layer held back, so the
+# vertical layers keep 10% and M4 and M6 15%.
+proc set_slice_routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  foreach {layer adjustment} {M2 0.25 M3 0.10 M4 0.15 M5 0.10 M6 0.15 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# The router's report, which lists one violation a marker.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "the router wrote no report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# A routed stage's result: no router marker, no antenna violation and no
+# net left unrouted. A stage with markers saves its database as
+# STAGE_unclean.odb. The kit's technology LEF states no antenna rules and
+# its library has no diode, so antennas are a check only.
+proc check_routed {stage report} {
+  global build
+  set markers [regexp -all -line {^\s*violation type:} [router_markers $report]]
+  puts "router markers: $markers"
+  if {$markers > 0} {
+    write_db $build/${stage}_unclean.odb
+    error "detailed routing left $markers markers (see $report)"
+  }
+  utl::redirectStringBegin
+  check_antennas
+  set antennas [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) net violations} $antennas -> violating]} {
+    error "antenna check gave no count: [string trim $antennas]"
+  }
+  if {$violating > 0} {
+    error "antenna check: $violating nets in violation"
+  }
+  if {![design_is_routed]} {
+    error "some nets are not routed"
   }
 }

@@ -1,0 +1,168 @@
+source flow/slice/setup.tcl
+set ::clock_tree_built 1
+read_slice 5_2_route
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+
+# layers as in global routing, which the incremental route below reopens
+set_slice_routing_layers
+
+# extracted parasitics of the routed slice (flow/slice/eco_extract.tcl),
+# read for each corner. The SDC is read again on them, since the port
+# budgets take the mean clock arrival as it stands when it is read.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+read_constraints
+unset_case_analysis [get_ports scan_en]
+write_timing_report 5_3_eco_extracted
+elapsed "extracted timing"
+
+# repair on the extracted layout
+# Slice run 4 lost 75 ps of setup from the global-route estimate to the
+# extracted layout and had 816 pins over the 320 ps slew limit at SS, with
+# no stage after detailed routing to mend them. Nets that the repair
+# changes lose their extracted values and take the placement estimate of
+# the platform's layer values (setRC.tcl), so setup is repaired with a
+# margin of 5 ps over them. The swaps and repairs happen inside the
+# incremental global route, which routes the nets they change.
+set locations [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# SLVT on the failing paths
+# Each cell on a path with less than the margin moves to SLVT first, which
+# keeps its footprint and its wires, so the extracted values still hold.
+# Worst paths come first, registers, clock gates and cells with less than
+# 15 ps of hold keep their flavour, and the swaps stop where SLVT would pass
+# 25% of the counted cells, three points under the specification's 28%.
+set setup_margin 5
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+      || [string match ENDCAP* [$master getType]]} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_cap [expr {int(0.25 * $counted)}]
+set db [ord::get_db]
+set swapped 0
+set full 0
+# The paths' pins and their hold slack are read first, since a swap leaves
+# the found paths stale and each later timing query would update them.
+set path_pins {}
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+  lappend path_pins [lmap pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    get_full_name $pin
+  }]
+}
+set path_pins [lmap names $path_pins {
+  lmap name $names {
+    set pin [get_pins $name]
+    list [sta::sta_to_db_pin $pin] [get_property $pin slack_min]
+  }
+}]
+foreach pins $path_pins {
+  foreach entry $pins {
+    lassign $entry iterm hold
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} fast]} continue
+    if {$hold < 15} continue
+    set faster [$db findMaster $fast]
+    if {$faster eq "NULL"} continue
+    if {$slvt >= $slvt_cap} { set full 1; break }
+    $inst swapMaster $faster
+    incr slvt
+    incr swapped
+  }
+  if {$full} break
+}
+puts [format "cells moved to SLVT: %d, SLVT %.2f%% of %d cells%s" $swapped \
+  [expr {100.0 * $slvt / $counted}] $counted [expr {$full ? ", at the cap" : ""}]]
+write_timing_report 5_3_eco_slvt
+elapsed "SLVT swaps" 1
+
+repair_design
+elapsed "design repair" 1
+# The resizer's buffer removal crashes on extracted parasitics (signal 11
+# in its slew estimate, seen on the bank's routed database), so it is left
+# out; rebuffering finds no Steiner tree there either, which leaves sizing,
+# flavour and pin swaps.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal
+elapsed "setup repair" 1
+repair_hold
+elapsed "hold repair" 1
+write_timing_report 5_3_eco_repaired
+
+# legal placement
+# Only new and resized cells may move, so that every other cell keeps its
+# wires. A change of flavour alone keeps the cell's layout.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+set changed 0
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]
+      || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+    incr changed
+    continue
+  }
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_legal
+connect_supplies
+
+# new wires
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from new guides.
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "cells new or resized: $changed, nets routed again: [dict size $nets]"
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+elapsed "incremental global route"
+
+# detailed route of the nets without wires
+set report $build/reports/5_3_eco_drc.rpt
+file delete $report
+detailed_route -output_drc $report -output_maze $build/logs/eco_maze.log \
+  -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+elapsed "detailed route"
+
+check_routed 5_3_eco $report
+connect_supplies
+write_db $build/5_3_eco.odb

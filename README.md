@@ -104,12 +104,17 @@ models.
 | `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage on the slice, the bank through global placement with the floorplan check and early sign-off, and early sign-off of the slice |
 | `make bank-place`, `make slice-place` | each level through detailed placement, one database per stage under `build/` |
 | `make model` | both Murphi models (outside CI) |
-| `make bank-final bank-views` | the bank to GDS and its abstract and timing views for the slice |
+| `make bank-final bank-views` | the bank to GDS and its abstract and timing views |
+| `make bank-views-commit` | copies the bank's abstract and timing views into `views/sbuf_bank`, which the slice's flow and sign-off read; the bank's `signoff run` checks that its build gives them again |
+| `make slice-route slice-eco slice-final` | the slice's detailed routing, its repair on the extracted layout (SLVT swaps, slew, setup and hold repair, with the changed nets routed again) and its final database and GDS |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
 | `make own-checks`, `check-xprop`, `check-scan-slice`, `check-vt-bank` | the project's own checks of targets that `signoff` does not measure (flat timing, clock tree across both levels, channels and utilization, bus plan, four-state reset, scan shift, SLVT share) |
 
 `build/` holds every result and is never committed. A stage is redone when the
-content of its inputs changes.
+content of its inputs changes. The bank's views in `views/sbuf_bank` are the
+one generated result that is committed, so that the slice can be built while
+the bank is: on this machine a rebuild from an empty `build/` takes longer than
+the bank and slice stages together allow in sequence.
 
 ## Documents
 
