@@ -425,6 +425,15 @@ The run records give the paths and the reasons.
      - 0
      - not routed
      - not read
+   * - bank rebuild at bbf144c's scripts, detailed routing on fourteen threads
+     - bank
+     - whole flow from synthesis to views, on a machine about 2.2 times slower (about 75 minutes)
+     - +2.68 (flow's final report)
+     - 0
+     - +2.63
+     - 0
+     - 0 router markers
+     - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -440,3 +449,31 @@ of the reset pins included: its tree stage read -48.5 ps of setup (TNS
 -10,613.8 ps) and +5.4 ps of hold at FF, with 1,461 hold buffers and 540
 cells resized. Its global route was started and had not ended at this
 landing, which ends it; no routed result of the fifth run exists yet.
+
+The next session began again on a new machine with an empty build folder,
+one about 2.2 times slower than the last (floorplan 22 s against 12, global
+placement 183 s against 83, clock tree 208 s against 91). The bank was
+rebuilt from synthesis with the same stage scripts, its detailed routing
+and its repair's routing now on fourteen threads (``BANK_ROUTE_THREADS``):
+global route 1,327 s, detailed route 1,118 s, repair 152 s and 1,066 s,
+final 87 s, views 37 to 44 s each. ``signoff run signoff/sbuf_bank.toml
+-j 6`` (sign-off 1.6d) ended ``SIGNOFF OPEN sbuf_bank (not signed off): 28
+passed; open: mutants``, with ``setup_slack_ns=0.002603
+hold_slack_ns=0.002628 power_mw=61.821``, the same figures as the rebuild at
+d3bfa53 on six routing threads. Its views were then committed to
+``views/sbuf_bank`` (commit 19cc01e), and the 28 checks include
+``rebuilt``, which compares them with the build.
+
+Before the slice's repair stage after routing was run, its steps were tried
+on the bank's routed database with the bank's extracted SPEF, in a scratch
+session outside the flow (setup -12.49 ps, TNS -138.1 ps before the bank's
+own repair): 200 flavour swaps to SLVT on failing paths gave -11.06 ps;
+``repair_timing -setup`` then crashed (signal 11 in the resizer's slew
+estimate for buffer removal), and with ``-skip_buffer_removal`` it resized
+575 cells and swapped pins on 180 to -4.92 ps (TNS -20.4 ps) in 11 s, with
+a 15 ps margin asked; rebuffering found no tree on extracted nets
+(``RSZ-0075``). Hold repair put in 83 buffers (+10.04 ps). Legalising with
+unchanged cells locked, the incremental global route and detailed routing of
+the 777 nets touched ended with no marker, after 38 minutes of detailed
+routing on four threads. The scratch session did not extract again, so it
+gives no slack after routing.

@@ -560,3 +560,71 @@ The project's checks on the routed slice:
   scan flip-flops at the top and 26,752 in the banks), and the bank's 4
   chains alone.
 
+
+Sixth run: committed bank views, stage times
+--------------------------------------------
+The sixth run is the first on the bank's committed views
+(``views/sbuf_bank``, commit 19cc01e), on a machine about 2.2 times slower
+than the fifth run's, with the stage scripts of 19cc01e: those of the fifth
+run, with elapsed time and slack printed between each stage's steps. Its
+placement and clock tree repeat the fifth run's figures to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (``elapsed:`` lines of each stage's log)
+     - seconds
+     - setup at SS after it
+   * - placement: first global placement
+     - 62
+     -
+   * - placement: timing-driven global placement
+     - 551
+     -
+   * - placement: port buffers, first repair, setup repair
+     - 363
+     - -16.3 ps (stage report -16.86 ps, TNS -343.5 ps)
+   * - clock tree: trunk and trees
+     - 52
+     -
+   * - clock tree: balance of the taps
+     - 203
+     -
+   * - clock tree: ``repair_design``
+     - 158
+     - -58.8 ps, TNS -19,522.7 ps
+   * - clock tree: ``repair_timing -setup -repair_tns 10 -max_passes 5``
+     - 3,824
+     - -50.7 ps, TNS -12,674.7 ps
+   * - clock tree: hold repair (879 endpoints, 1,461 buffers)
+     - 798
+     - -50.7 ps; hold +10.0 ps
+   * - clock tree stage, total
+     - 5,181
+     - -48.5 ps, TNS -10,613.8 ps, hold +5.4 ps
+   * - global route: pin access and routing
+     - 1,006
+     -
+
+Setup repair in the tree stage worked on 105 of 1,050 failing endpoints in
+375 iterations, passing through -66.6 ps before it ended at -50.7 ps: three
+quarters of the stage's time for 8 ps. A probe on the stage's database
+(four threads, scratch session) timed the slack update after one flavour
+swap: 35 to 40 s for a NAND2 whose cone reaches much of the design, under
+0.1 s for a gate that drives a flip-flop's D pin, 65 s for the first full
+update; holding ``scan_en`` at 0 or dropping the clock-to-clock exceptions
+left these times unchanged, and one thread in place of three made them
+about 1.5 times longer. Each move of setup repair on the critical paths
+through the queue manager thus costs about a full timing update, and its
+time follows the number of iterations.
+
+The project's checks on the sixth run's clock-tree database (slice wires
+estimated from placement, the banks from their routed SPEF):
+
+- ``make own-clock-tree``: PASS, insertion 581.1 ps and skew 92.4 ps over
+  both levels at SS.
+- ``make own-flat-timing``: functional setup -48.5 ps at SS (TNS
+  -11,384.3 ps, 664 endpoints), hold +3.5 ps at FF; shift setup +564.5 ps,
+  hold +5.4 ps at FF. Shift-mode hold from ``rst_n``, -33.6 ps on the fourth
+  run's routed layout, is met on this database, whose tree and repair have
+  the hold repair of the reset pins (commit f5149bf).

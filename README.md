@@ -60,9 +60,22 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 
 - The slice's setup misses by 98.8 ps on its extracted layout (TNS
   -90,650.5 ps), on the queue manager's multicast pointers and the row launch
-  registers. Global routing estimated -23.3 ps, and the slice's flow has no
-  repair stage after detailed routing, as the bank's has; one is the next
-  step, on the routed database.
+  registers. Global routing estimated -23.3 ps. The flow now has a repair
+  stage after detailed routing (`make slice-eco`: SLVT swaps, slew, setup and
+  hold repair on the extracted SPEF, the changed nets routed again), whose
+  steps were tried on the bank's routed database only (runs/runs.rst); it has
+  not yet run on a routed slice, so its effect on these paths is unknown.
+  The resizer's buffer removal crashes on extracted parasitics and is left
+  out, and rebuffering finds no tree there, so that stage can only resize,
+  swap flavours and pins, and add hold buffers.
+- A rebuild from an empty build folder does not fit in one working session
+  on the slower machines: on the sixth run's, the bank took about 75
+  minutes, and the slice's placement 17 minutes and its clock tree 86, of
+  which setup repair took 64 for 8 ps, before global and detailed routing,
+  the repair after routing and sign-off. The bank's committed views let the
+  slice start at once; cutting the setup repair before routing, where each
+  move on the queue manager's paths costs a timing update of up to 40 s,
+  is the next runtime step, to be judged on its routed result.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
@@ -78,8 +91,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 - Flat timing on the fourth run's clock-tree database found shift-mode hold
   51.3 ps short from `rst_n` to the core reset synchronizer, which the flow's
   functional SDC left unrepaired. Hold repair now covers both reset pins
-  (commit f5149bf), but the fourth run was made before it, and no slice
-  stage has run with it.
+  (commit f5149bf), but the fourth run was made before it. On the sixth
+  run's clock-tree database, which has it, flat shift-mode hold is +5.4 ps
+  at FF (`make own-flat-timing`, runs/sbuf_slice_route.rst); no routed slice
+  has it yet.
 - Six of the bank's mutant survivors sit in ECC decode paths that error
   injection cannot reach (it covers bits 0 and 1 of data word 0 only). A word
   and bit select in the injection register would reach them, but the design
@@ -113,8 +128,8 @@ models.
 `build/` holds every result and is never committed. A stage is redone when the
 content of its inputs changes. The bank's views in `views/sbuf_bank` are the
 one generated result that is committed, so that the slice can be built while
-the bank is: on this machine a rebuild from an empty `build/` takes longer than
-the bank and slice stages together allow in sequence.
+the bank is: the bank's routing and the slice's stages are too long for the
+slice to wait for the bank in one working session (runs/runs.rst).
 
 ## Documents
 
