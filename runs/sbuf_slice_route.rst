@@ -605,6 +605,29 @@ placement and clock tree repeat the fifth run's figures to the last digit.
    * - global route: pin access and routing
      - 1,006
      -
+   * - global route: ``repair_design`` (44 buffers)
+     - 212
+     - -17.6 ps, TNS -857.0 ps
+   * - global route: ``repair_timing -setup -repair_tns 10 -max_passes 5``
+     - 1,323
+     - -6.9 ps, TNS -11.7 ps
+   * - global route: hold repair (30 buffers)
+     - 226
+     - -6.9 ps; hold +10.0 ps
+   * - global route: legalisation and incremental global route
+     - 528
+     -
+   * - global route stage, total
+     - 3,371
+     - -31.5 ps, TNS -2,069.3 ps, hold +6.3 ps
+
+Global routing ended with setup 24.6 ps worse than its repair had left it,
+after the repaired cells were legalised and their nets routed again: the
+worst paths are again the queue manager's pointers
+(``u_queue_manager.g_multicast[0].u_queue.queue_pointer[16]``, -31.5 ps, and
+unicast tail pointers at -25 ps). The fourth run had lost 2.2 ps over the
+same steps. Detailed routing of the sixth run was started on fourteen
+threads with the scripts of commit 35d5bc6.
 
 Setup repair in the tree stage worked on 105 of 1,050 failing endpoints in
 375 iterations, passing through -66.6 ps before it ended at -50.7 ps: three
@@ -628,3 +651,10 @@ estimated from placement, the banks from their routed SPEF):
   hold +5.4 ps at FF. Shift-mode hold from ``rst_n``, -33.6 ps on the fourth
   run's routed layout, is met on this database, whose tree and repair have
   the hold repair of the reset pins (commit f5149bf).
+
+From the commit after 35d5bc6 on, the tree stage repairs slew and hold only, and
+leaves setup to the global-route stage: in this run the tree stage's setup
+repair took 3,824 s for 8 ps on placement estimates that read some 30 ps
+worse than global routing's. The change is to be judged at the next run's
+global route against this run's -17.6 ps before repair and -31.5 ps at the
+end of the stage; the sixth run itself was made before it.
