@@ -627,7 +627,12 @@ worst paths are again the queue manager's pointers
 (``u_queue_manager.g_multicast[0].u_queue.queue_pointer[16]``, -31.5 ps, and
 unicast tail pointers at -25 ps). The fourth run had lost 2.2 ps over the
 same steps. Detailed routing of the sixth run was started on fourteen
-threads with the scripts of commit 35d5bc6.
+threads with the scripts of commit 35d5bc6: its first pass left 22,013
+violations after 21.3 minutes (pin access and track assignment about 8
+minutes before it), against the fourth run's 21,738 in 20.7 minutes, so
+detailed routing on fourteen threads ran about as fast on this machine as
+on the fourth run's. The landing of this session, made at six hours, ended
+it during its second pass; the sixth run has no routed database.
 
 Setup repair in the tree stage worked on 105 of 1,050 failing endpoints in
 375 iterations, passing through -66.6 ps before it ended at -50.7 ps: three

@@ -14,7 +14,11 @@ The design is not signed off. The bank is routed to GDS (run P) and its
 whole `signoff run` passes every check but the mutants, which stay open
 (`SIGNOFF OPEN sbuf_bank: 26 passed; open: mutants`): setup +2.6 ps and hold
 +2.7 ps at sign-off, DRC, LVS, routing and IR drop clean; its figures are
-recorded in `runs/signoff.csv`, written by `signoff run --record`. The slice
+recorded in `runs/signoff.csv`, written by `signoff run --record`. The
+latest rebuild of the bank from synthesis, whose views the slice now reads
+from `views/sbuf_bank`, gave `SIGNOFF OPEN sbuf_bank: 28 passed; open:
+mutants`, `rebuilt` among the passes, setup +2.603 ps and hold +2.628 ps
+(runs/runs.rst). The slice
 is routed to GDS in its fourth run, with partial placement blockages beside
 the west banks' crowded pins and the bank reset registers on clock taps of
 their own: detailed routing converged in nine passes, and the clock tree
@@ -73,9 +77,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   minutes, and the slice's placement 17 minutes and its clock tree 86, of
   which setup repair took 64 for 8 ps, before global and detailed routing,
   the repair after routing and sign-off. The bank's committed views let the
-  slice start at once; cutting the setup repair before routing, where each
-  move on the queue manager's paths costs a timing update of up to 40 s,
-  is the next runtime step, to be judged on its routed result.
+  slice start at once, and the tree stage no longer repairs setup (commit
+  76d1905), since each move on the queue manager's paths costs a timing
+  update of up to 40 s there; the next run judges that change at global
+  route.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
