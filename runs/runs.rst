@@ -434,6 +434,42 @@ The run records give the paths and the reasons.
      - 0
      - 0 router markers
      - not read
+   * - bank repair probe, the slice's repair steps on the bank's routed database (scratch session, not kept)
+     - bank
+     - SLVT swaps, repair_timing -skip_buffer_removal, hold repair, incremental routing
+     - -4.92 before rerouting, from -12.49 extracted
+     - -20.4, from -138.1
+     - +10.04
+     - 0
+     - 0 router markers
+     - not read
+   * - slice clock tree 6, on the committed bank views (commit 19cc01e), six threads
+     - slice
+     - clock tree, repaired (86 minutes; placement 17 minutes)
+     - -48.5
+     - -10,613.8
+     - +5.4
+     - not routed
+     - not routed
+     - 188,106, macros included
+   * - slice global route 6 (commit 35d5bc6)
+     - slice
+     - global route, repaired (56 minutes)
+     - -31.5 (-6.9 after repair, before legalisation and rerouting)
+     - -2,069.3
+     - +6.3
+     - 0
+     - not routed
+     - not read
+   * - slice route 6, fourteen threads
+     - slice
+     - detailed routing, ended by the landing (22,013 violations after the first pass)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not finished
+     - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final

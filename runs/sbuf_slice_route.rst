@@ -632,7 +632,8 @@ violations after 21.3 minutes (pin access and track assignment about 8
 minutes before it), against the fourth run's 21,738 in 20.7 minutes, so
 detailed routing on fourteen threads ran about as fast on this machine as
 on the fourth run's. The landing of this session, made at six hours, ended
-it during its second pass; the sixth run has no routed database.
+it before it converged (its log, written in blocks, showed the first pass
+as the last); the sixth run has no routed database.
 
 Setup repair in the tree stage worked on 105 of 1,050 failing endpoints in
 375 iterations, passing through -66.6 ps before it ended at -50.7 ps: three
@@ -657,7 +658,7 @@ estimated from placement, the banks from their routed SPEF):
   run's routed layout, is met on this database, whose tree and repair have
   the hold repair of the reset pins (commit f5149bf).
 
-From the commit after 35d5bc6 on, the tree stage repairs slew and hold only, and
+From commit 76d1905 on, the tree stage repairs slew and hold only, and
 leaves setup to the global-route stage: in this run the tree stage's setup
 repair took 3,824 s for 8 ps on placement estimates that read some 30 ps
 worse than global routing's. The change is to be judged at the next run's

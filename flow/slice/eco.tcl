@@ -21,10 +21,9 @@ elapsed "extracted timing"
 # repair on the extracted layout
 # Slice run 4 lost 75 ps of setup from the global-route estimate to the
 # extracted layout and had 816 pins over the 320 ps slew limit at SS, with
-# no stage after detailed routing to mend them. Nets that the repair
-# changes lose their extracted values and take the placement estimate of
-# the platform's layer values (setRC.tcl), so setup is repaired with a
-# margin of 5 ps over them. The swaps and repairs happen inside the
+# no stage after detailed routing to mend them. New nets have no extracted
+# values and the nets of resized cells are routed again below, so setup is
+# repaired with a margin of 5 ps. The swaps and repairs happen inside the
 # incremental global route, which routes the nets they change.
 set locations [dict create]
 set masters [dict create]

@@ -70,8 +70,8 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   steps were tried on the bank's routed database only (runs/runs.rst); it has
   not yet run on a routed slice, so its effect on these paths is unknown.
   The resizer's buffer removal crashes on extracted parasitics and is left
-  out, and rebuffering finds no tree there, so that stage can only resize,
-  swap flavours and pins, and add hold buffers.
+  out, and rebuffering finds no tree there, so its setup repair can only
+  resize and swap flavours and pins.
 - A rebuild from an empty build folder does not fit in one working session
   on the slower machines: on the sixth run's, the bank took about 75
   minutes, and the slice's placement 17 minutes and its clock tree 86, of
