@@ -72,11 +72,16 @@ $(BANK)/scan.odb: $(BANK)/scan.hash | $(BANK)/pdn.odb
 bank-scan: $(BANK)/scan.odb
 
 # global placement and chain stitching
+# Global placement's result follows its thread count, which is pinned here
+# rather than taken from THREADS, so that one make run can build the bank
+# and the slice (placed on six threads) together.
+BANK_PLACE_THREADS := 4
+
 $(BANK)/global_place.hash: $(BANK)/scan.hash FORCE
-	$(call stamp,$(BANK)/scan.hash flow/bank/setup.tcl flow/bank/global_place.tcl,$(THREADS))
+	$(call stamp,$(BANK)/scan.hash flow/bank/setup.tcl flow/bank/global_place.tcl,$(BANK_PLACE_THREADS))
 
 $(BANK)/global_place.odb: $(BANK)/global_place.hash | $(BANK)/scan.odb
-	$(call bank_stage,global_place)
+	$(call bank_stage,global_place,$(BANK_PLACE_THREADS))
 
 bank-global-place: $(BANK)/global_place.odb
 

@@ -80,11 +80,15 @@ $(SLICE)/2_3_scan.odb: $(SLICE)/scan.hash | $(SLICE)/2_2_pdn.odb
 slice-scan: $(SLICE)/2_3_scan.odb
 
 # placement, chain stitching and repair
+# Placement's result follows its thread count, which is pinned here (see
+# BANK_PLACE_THREADS in flow/bank.mk).
+SLICE_PLACE_THREADS := 6
+
 $(SLICE)/place.hash: $(SLICE)/scan.hash FORCE
-	$(call stamp,$(SLICE)/scan.hash flow/slice/setup.tcl flow/slice/pins.tcl flow/slice/cells.tcl flow/slice/place.tcl,$(THREADS))
+	$(call stamp,$(SLICE)/scan.hash flow/slice/setup.tcl flow/slice/pins.tcl flow/slice/cells.tcl flow/slice/place.tcl,$(SLICE_PLACE_THREADS))
 
 $(SLICE)/3_place.odb: $(SLICE)/place.hash | $(SLICE)/2_3_scan.odb
-	$(call slice_stage,place)
+	$(call slice_stage,place,$(SLICE_PLACE_THREADS))
 
 slice-place: $(SLICE)/3_place.odb
 
@@ -133,10 +137,18 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.odb
 slice-eco: $(SLICE)/5_3_eco.odb
 
 # fill, final database, netlist and parasitics
-$(SLICE)/final.hash: $(SLICE)/eco.hash FORCE
-	$(call stamp,$(SLICE)/eco.hash flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,)
+# The final stage reads the repair stage's database. With
+# SLICE_FINAL_FROM=route it takes the routed database as it stands, so that
+# the layout can be signed off while the repair stage is unfinished; the
+# choice is part of the stage's stamp.
+SLICE_FINAL_FROM := eco
+export SLICE_FINAL_DB := $(if $(filter route,$(SLICE_FINAL_FROM)),5_2_route,5_3_eco)
+SLICE_FINAL_STAMP := $(if $(filter route,$(SLICE_FINAL_FROM)),route,eco).hash
 
-$(SLICE)/6_final.odb: $(SLICE)/final.hash | $(SLICE)/5_3_eco.odb
+$(SLICE)/final.hash: $(SLICE)/$(SLICE_FINAL_STAMP) FORCE
+	$(call stamp,$(SLICE)/$(SLICE_FINAL_STAMP) flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,$(SLICE_FINAL_DB))
+
+$(SLICE)/6_final.odb: $(SLICE)/final.hash | $(SLICE)/$(SLICE_FINAL_DB).odb
 	$(call slice_stage,final)
 
 # The GDS is streamed from the final DEF as for the bank, with the bank's

@@ -96,8 +96,11 @@ elapsed "design repair" 1
 # The resizer's buffer removal crashes on extracted parasitics (signal 11
 # in its slew estimate, seen on the bank's routed database), so it is left
 # out; rebuffering finds no Steiner tree there either, which leaves sizing,
-# flavour and pin swaps.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# flavour and pin swaps. Effort is capped as at global route (the worst
+# tenth of the failing endpoints, five passes each), where it took 1,323 s
+# in the sixth run: a move on the queue manager's paths costs a timing
+# update of up to 40 s on this design.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_passes 5 -skip_buffer_removal
 elapsed "setup repair" 1
 repair_hold
 elapsed "hold repair" 1
@@ -155,7 +158,18 @@ global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 elapsed "incremental global route"
 
-# detailed route of the nets without wires
+# detailed route of every net, from the new guides
+# With the untouched nets' wires kept, the router's first pass on the sixth
+# run found 65,386 violations (22,013 on the empty layout) and its fourth
+# 9,543 (285 on the empty layout), so the stage was stopped. Every signal
+# and clock net now loses its wires and keeps its guides, which the route
+# stage's router took to no marker in nine passes.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set report $build/reports/5_3_eco_drc.rpt
 file delete $report
 detailed_route -output_drc $report -output_maze $build/logs/eco_maze.log \

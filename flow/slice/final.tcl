@@ -1,6 +1,7 @@
 source flow/slice/setup.tcl
 set ::clock_tree_built 1
-read_slice 5_3_eco
+# the repair stage's database, or the routed one (SLICE_FINAL_FROM in flow/slice.mk)
+read_slice $::env(SLICE_FINAL_DB)
 source flow/slice/cells.tcl
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
