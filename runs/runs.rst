@@ -470,6 +470,51 @@ The run records give the paths and the reasons.
      - 0
      - not finished
      - not read
+   * - slice route 6 restarted from its global route, fourteen threads, :doc:`sbuf_slice_route`
+     - slice
+     - detailed routing, converged in nine passes (4,674 s)
+     - -128.6
+     - -107,829.7
+     - +5.3
+     - 0
+     - 0 router markers
+     - 188,118, macros included
+   * - slice repair 6, after routing
+     - slice
+     - SLVT swaps, slew, setup and hold repair (47 minutes), then detailed routing stopped in its fifth pass
+     - -94.7 before rerouting, from -128.6
+     - -28,129.5
+     - +10.0
+     - 0
+     - 9,543 violations after four passes, wires of untouched nets kept
+     - 188,162, macros included, not kept
+   * - slice final 6, from the routed database (``SLICE_FINAL_FROM=route``)
+     - slice
+     - fill, extraction, netlist, GDS
+     - -128.6
+     - -107,829.7
+     - +5.3
+     - 0
+     - 0 router markers; sign-off in the record
+     - 188,118, macros included
+   * - slice tree trial, commit 76d1905's tree stage on run 6's placement (trial build folder)
+     - slice
+     - global route, repaired (tree 1,566 s, global route 5,054 s)
+     - -29.7
+     - -4,345.2
+     - +8.4
+     - 0
+     - not routed
+     - not kept
+   * - slice estimate probe, run 6's global route again against its routed SPEF (scratch session)
+     - slice
+     - global route estimate and SPEF on one netlist
+     - -11.6 estimated, -128.6 extracted
+     - -47.0 estimated, -107,829.7 extracted
+     - +8.3 estimated, +5.3 extracted
+     - 0
+     - not routed
+     - not kept
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -513,3 +558,17 @@ unchanged cells locked, the incremental global route and detailed routing of
 the 777 nets touched ended with no marker, after 38 minutes of detailed
 routing on four threads. The scratch session did not extract again, so it
 gives no slack after routing.
+
+The session after that found the build folder kept. The sixth run's
+global-route database was routed with the tree stage of 35d5bc6 restored
+(commit 54d4510), since its stamps name that script: detailed routing
+converged in 4,674 s on fourteen threads with no marker. The repair stage
+after routing took setup from -128.6 ps extracted to -94.7 ps before its
+detailed routing, which kept the untouched nets' wires, stalled at 9,543
+violations after four passes and was stopped; the final stage was then made
+from the routed database (``SLICE_FINAL_FROM=route``) and the whole
+``signoff run signoff/sbuf_slice.toml -j 14`` started on it
+(:doc:`sbuf_slice_route`). Beside it, the tree-only stage of 76d1905 was
+run through global route in a trial build folder, and a probe compared
+the global-route estimate with the routed SPEF on one netlist (-11.6 ps
+against -128.6 ps).

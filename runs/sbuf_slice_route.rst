@@ -664,3 +664,214 @@ repair took 3,824 s for 8 ps on placement estimates that read some 30 ps
 worse than global routing's. The change is to be judged at the next run's
 global route against this run's -17.6 ps before repair and -31.5 ps at the
 end of the stage; the sixth run itself was made before it.
+
+
+Sixth run: detailed routing, repair after routing and final
+------------------------------------------------------------
+The sixth run's global-route database (tree stage with setup repair, as in
+commit 35d5bc6) was routed in a later session, on fourteen threads, with
+the tree stage of 35d5bc6 restored in the flow so that the database's
+stamps held; the tree-only variant of 76d1905 was run beside it as a trial
+(below). Detailed routing converged in 4,674 s with no marker after the
+router's passes and no antenna violation (``route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+   * - 0 (18.6 minutes)
+     - 22,013
+   * - 1
+     - 4,613
+   * - 2
+     - 4,819
+   * - 3
+     - 285
+   * - 4, 5
+     - 61, 39
+   * - 6, 7
+     - 33, 33
+   * - 8
+     - 0
+
+The repair stage after routing (``make slice-eco``, the scripts of commit
+54d4510 before its change to the detailed route) ran on the
+routed database; its extraction took 58 s. Its ``elapsed:`` lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds from the stage's start
+     - setup at SS after it
+   * - extracted timing (``5_3_eco_extracted``)
+     - 156
+     - -128.6 ps, TNS -107,829.7 ps; hold +5.3 ps at FF
+   * - SLVT swaps (2,634 cells, SLVT 19.05% of 46,427 top cells)
+     - 245
+     - -120.7 ps, TNS -65,372.7 ps
+   * - ``repair_design`` (304 slew violations: 45 cells resized, 429 buffers)
+     - 267
+     - -120.7 ps
+   * - ``repair_timing -setup -repair_tns 10 -max_passes 5`` (132 of 1,320
+       failing endpoints; 311 cells resized, 193 pin swaps, 9 clones)
+     - 1,785
+     - -94.7 ps, TNS -28,129.5 ps, 956 failing endpoints
+   * - hold repair (31 endpoints, 31 buffers)
+     - 1,872
+     - -94.7 ps; hold +10.0 ps
+   * - legalisation (612 cells new or resized, 1,034 nets without wires)
+       and incremental global route
+     - 2,827
+     -
+
+Its detailed routing then kept every untouched net's wires, and its
+passes read 65,386, 15,764, 11,923 and 9,543 violations, against 22,013,
+4,613, 4,819 and 285 on the empty layout, after some 100 minutes; it was
+stopped there, so the repair stage wrote no database. The stage now
+removes every signal and clock net's wires once the incremental global
+route has made the guides, so that its detailed route starts as the route
+stage's did; that has not run yet.
+
+The final stage was made from the routed database as it stands
+(``make slice-final SLICE_FINAL_FROM=route``, 296 s): its report reads
+setup -128.6 ps at SS (TNS -107,829.7 ps), hold +5.3 ps at FF, equal to
+the repair stage's reading before any change. ``6_final_gds.txt`` finds the
+eight bank placements, and ``runs/sbuf_slice_route.png`` is drawn from this
+final layout.
+
+The worst extracted path runs from ``g_row[1].u_capture.np_valid`` through
+the scheduler's grant into
+``u_queue_manager.g_multicast[2].u_queue.queue_pointer[17]``, 26 cells deep;
+the queue manager's unicast and multicast pointers hold the first hundreds
+of endpoints. Between two points that the worst path to
+``u_queue_manager.g_multicast[0].u_queue.queue_pointer[16]`` passes in both
+the sixth run's global-route report and the extracted report (the output of
+``_38209_`` and the register's D pin, through partly different cells in
+between), the data took 612.6 ps on the global-route estimate and 682.7 ps
+extracted; the clock arrivals differ by about 10 ps. Load on the long nets is higher
+extracted, for example 24.4 fF against 15.4 fF on ``_42794_`` and 15.4 fF
+against 10.2 fF on ``_40563_``, with slews up by half.
+
+A probe (scratch session, four threads) routed the sixth run's
+global-route database again and compared each net's wire capacitance at SS
+on that estimate with the routed SPEF: 118,098 fF against 127,547 fF in
+all (1.08 times), but 1.17 times for nets of 5 to 10 fF, 1.27 for 10 to
+20 fF and 1.20 for 20 to 50 fF, while nets under 2 fF read 0.66 to 0.84
+times. On that estimate setup read -11.6 ps (TNS -47.0 ps), on the SPEF
+-128.6 ps. The global-route estimate is thus optimistic on the long nets
+that the queue manager's paths use, by more than their 8 ps to 30 ps of
+repair at global route can absorb: repair before routing works on figures
+some 100 ps better than the layout gives.
+
+Trial of the tree-only repair (commit 76d1905)
+----------------------------------------------
+The tree stage of commit 76d1905 (slew and hold repair only) was run on the
+same placement (redone on six threads in a trial build folder, 1,203 s,
+its report equal to the sixth run's) through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tree stage with setup repair (sixth run)
+     - tree stage without it (trial)
+   * - clock tree, seconds
+     - 5,181
+     - 1,566
+   * - clock tree, setup at its end
+     - -48.5 ps
+     - -58.8 ps
+   * - global route, before its repair
+     - -17.6 ps, TNS -857.0 ps
+     - -48.3 ps, TNS -3,834.6 ps
+   * - global route, its setup repair
+     - 1,323 s, to -6.9 ps
+     - 2,878 s, to -4.7 ps
+   * - global route, seconds
+     - 3,371
+     - 5,054
+   * - global route, at its end
+     - -31.5 ps, TNS -2,069.3 ps, hold +6.3 ps
+     - -29.7 ps, TNS -4,345.2 ps, hold +8.4 ps
+
+The trial saved 1,931 s over both stages for a like worst slack and twice
+the total. The flow keeps the tree stage with setup repair, with which the
+routed database was made.
+
+Sixth run: sign-off
+-------------------
+``signoff run signoff/sbuf_slice.toml -j 14 --out build/signoff/sbuf_slice``
+(sign-off 1.6d) on the sixth run's final database and GDS took 4,627 s to
+its last check and ended ``SIGNOFF FAIL sbuf_slice (not signed off): 24
+passed; failed: rtl, ir, slack, record; open: electrical, levels; not
+applicable: frozen, antenna, rebuilt, faults``, with ``die_area_um2=2.1067e+05
+power_mw=522.23 setup_slack_ns=-0.12858 hold_slack_ns=0.005311``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, placement, design, equiv, bench, grid, gatesim
+     - PASS
+   * - crossings
+     - PASS, 5 of 5 (the fourth run had failed it on its configuration)
+   * - parasitics, corners, coverage, macros, mutants
+     - PASS
+   * - power
+     - PASS, 4 of 4; each bank counted at the 61.82 mW of its own run
+   * - lvs
+     - PASS, 7 of 7 (metal and vias traced to the cells' pins; the banks not checked inside)
+   * - routing
+     - PASS, 5 of 5
+   * - exceptions, clocks, constrained, sdc, goals
+     - PASS
+   * - drc
+     - PASS, 3 of 3, on 436 of the die's 2,176 windows as the check draws
+       them; 436,610 markers in 18 rules that stock blocks break too are
+       not judged
+   * - electrical
+     - OPEN, 7 of 13: 949 pins over the 320 ps slew limit at SS, 90 at TT,
+       86 at FF, in both modes (worst 484.9 ps at SS)
+   * - slack
+     - FAIL, 29 of 31: functional setup at SS -128.58 ps (2,152 of 21,358
+       endpoints, 107.9 ns in all), open; and the pending row for shift-mode
+       hold, which nothing fails under any more (removed since)
+   * - ir
+     - FAIL, 0 of 2: 2.9676% on VDD (20.8 mV at ``g_row[0].g_bank[2].u_bank``),
+       2.4741% on VSS (17.3 mV at ``g_row[1].g_bank[3].u_bank``), against 2%
+   * - rtl
+     - FAIL, 3 of 6: 2 of 632 outputs (``egr_port[0]``, ``egr_port[1]``),
+       1,694 of 7,853 registers' next states and 55 of 10,152 bank inputs
+       differ from the RTL; 631 RTL registers and 212 netlist registers have
+       no partner
+   * - levels
+     - OPEN: the bank's own whole run is OPEN (its mutants)
+   * - record
+     - ERROR: ``runs/signoff.csv`` has no row for the slice, since no whole
+       run of it has been made with ``--record``
+
+The ``rtl`` misses were not read further in this session. The check
+compares by proof and then over random cycles where the proof is
+incomplete, and ``equiv`` proves the final netlist equal to the
+synthesised one, while the bench passes on both netlists (``gatesim``), so
+the misses lie between the RTL and synthesis, or in the matching of the
+631 RTL registers without a partner; which of these holds is open.
+
+The project's checks on the sixth run's final layout (slice SPEF from the
+final stage, the bank's rebuilt netlist and SPEF):
+
+- ``make own-clock-tree``: PASS, insertion 536.2 ps and skew 90.3 ps over
+  both levels at SS; the top's registers 468.4 to 508.0 ps, each bank's
+  sinks spread 87.5 to 87.6 ps.
+- ``make own-flat-timing`` (one session at a time): functional setup
+  -128.6 ps at SS (TNS -108,598.4 ps, 2,192 endpoints) FAIL; functional hold
+  +3.4 ps at FF, shift setup +563.7 ps at SS, shift hold +5.3 ps at FF.
+- ``make own-bus-plan``: FAIL, every eastbound segment negative, -10.0 ps
+  in row 0 and -25.9 ps in row 1; the westbound buses meet (172.5 ps and
+  258.5 ps). ``doc/bus_plan.rst`` is written again from this layout.
+- ``make check-vt-slice``: PASS, SLVT 13.38% of 46,427 top cells.
+- ``make check-scan-slice``: PASS, every chain shifts its full length
+  (8,059 scan flip-flops at the top and 26,752 in the banks).

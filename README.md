@@ -19,23 +19,28 @@ latest rebuild of the bank from synthesis, whose views the slice now reads
 from `views/sbuf_bank`, gave `SIGNOFF OPEN sbuf_bank: 28 passed; open:
 mutants`, `rebuilt` among the passes, setup +2.603 ps and hold +2.628 ps
 (runs/runs.rst). The slice
-is routed to GDS in its fourth run, with partial placement blockages beside
-the west banks' crowded pins and the bank reset registers on clock taps of
-their own: detailed routing converged in nine passes, and the clock tree
-meets 600 ps and 100 ps over both levels (536.5 ps and 91.8 ps at SS,
-`make own-clock-tree` on the extracted layout). Its setup misses by 98.8 ps
-on the extracted layout, since no repair follows routing in the slice's
-flow. Its first `signoff run` had passed 18 checks, LVS, routing, IR drop,
-equivalence and the gate-level runs among them, and failed slack,
-electrical (slew) and crossings (on its configuration, since mended) when
-this landing cut it, before DRC had ended
-(runs/sbuf_slice_route.rst). Every figure below names the run that made it.
+is routed to GDS in its sixth run, on the bank's committed views: detailed
+routing converged in nine passes with no marker, and the clock tree meets
+600 ps and 100 ps over both levels (536.2 ps and 90.3 ps at SS,
+`make own-clock-tree` on the extracted layout). Its setup misses by
+128.6 ps on the extracted layout, on the queue manager's pointers, and its
+final database was made from the routed one as it stands
+(`SLICE_FINAL_FROM=route`), since the repair stage after routing, which had
+reached -94.7 ps, was stopped in its detailed routing. Its first whole
+`signoff run` ended `SIGNOFF FAIL sbuf_slice (not signed off): 24 passed;
+failed: rtl, ir, slack, record; open: electrical, levels`: DRC (on the 436
+windows the check draws), LVS, routing, equivalence, crossings, power and
+the gate-level runs pass; setup misses by 128.6 ps, IR drop by 0.97 points
+on VDD, 949 pins break the slew limit at SS, the RTL comparison finds
+differences that equivalence with synthesis does not, and no run is
+recorded yet (runs/sbuf_slice_route.rst). Every figure below names
+the run that made it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -98.8 ps, hold +5.7 ps (final stage report, run 4) | bank `signoff run` on run P; slice final 4, runs/sbuf_slice_route.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -128.6 ps, hold +5.3 ps (slice run 6, `signoff run` and final stage report) | bank `signoff run` on run P; slice run 6, runs/sbuf_slice_route.rst |
 | sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
 | single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
 | read latency, grant to egress | 9 cycles | 8, also on the bank's gate-level netlists | bench `+test=workload`, bank gatesim |
@@ -45,14 +50,14 @@ this landing cut it, before DRC had ended
 | DRR shares, equal quanta | equal | unicast 74.9, 66.67, 66.67% as configured; multicast at 64-byte packets 49.1% and 50.5% against 50% | bench `+test=drr` |
 | bank utilization | 48% at floorplan | 49.9% placed (run 6), 52% routed (run P, flow report) | runs/sbuf_bank_place.rst, runs/sbuf_bank_eco.rst |
 | channels between partitions | 10 um | 4.99 to 9.89 um between banks and rows | `make own-floorplan-figures` on the placed slice |
-| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.15% of 46,457 cells routed (run 4) | `make check-vt-bank`, `make check-vt-slice` |
-| clock insertion delay, both levels | 600 ps | 536.5 ps at SS on slice run 4's extracted layout with run P's banks | `make own-clock-tree`, runs/sbuf_slice_route.rst |
-| clock skew, both levels | 100 ps | 91.8 ps at SS on the same layout, of which the banks' own spread is 82.5 ps (run P) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
-| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice passes (run 4) | `signoff run` on each |
-| DRC, LVS | clean | bank clean (run P); slice LVS clean, DRC not finished (run 4) | `signoff run` on each |
+| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.38% of 46,427 cells routed (run 6) | `make check-vt-bank`, `make check-vt-slice` |
+| clock insertion delay, both levels | 600 ps | 536.2 ps at SS on slice run 6's extracted layout with the committed bank views' build | `make own-clock-tree`, runs/sbuf_slice_route.rst |
+| clock skew, both levels | 100 ps | 90.3 ps at SS on the same layout, of which each bank's own spread is 87.5 to 87.6 ps | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
+| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice fails in run 6: 2.97% on VDD, 2.47% on VSS, each bank counted at 61.82 mW (run 4 passed) | `signoff run` on each |
+| DRC, LVS | clean | bank clean (run P); slice passes (run 6; DRC on the 436 of 2,176 windows that the check draws, with 18 rules that stock blocks break too not judged) | `signoff run` on each |
 | mutants caught | 26 of 30, 14 of 20 control | slice 30/30 and 17/20 (CI on 569f5b1); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
 | coverage | 90% lines and branches | passes on the slice (bank modules included) | `signoff run --only coverage`, in CI |
-| cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,457 top cells as routed (slice run 4), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
+| cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,427 top cells as routed (slice run 6), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
 
 The eight banks were kept (`BANKS` = 8), since at 19,362 cells a bank and
 39,415 for the top the slice was already below the estimate of 208,000 at the
@@ -62,25 +67,31 @@ first synthesis.
 
 Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 
-- The slice's setup misses by 98.8 ps on its extracted layout (TNS
-  -90,650.5 ps), on the queue manager's multicast pointers and the row launch
-  registers. Global routing estimated -23.3 ps. The flow now has a repair
-  stage after detailed routing (`make slice-eco`: SLVT swaps, slew, setup and
-  hold repair on the extracted SPEF, the changed nets routed again), whose
-  steps were tried on the bank's routed database only (runs/runs.rst); it has
-  not yet run on a routed slice, so its effect on these paths is unknown.
-  The resizer's buffer removal crashes on extracted parasitics and is left
-  out, and rebuffering finds no tree there, so its setup repair can only
-  resize and swap flavours and pins.
-- A rebuild from an empty build folder does not fit in one working session
-  on the slower machines: on the sixth run's, the bank took about 75
-  minutes, and the slice's placement 17 minutes and its clock tree 86, of
-  which setup repair took 64 for 8 ps, before global and detailed routing,
-  the repair after routing and sign-off. The bank's committed views let the
-  slice start at once, and the tree stage no longer repairs setup (commit
-  76d1905), since each move on the queue manager's paths costs a timing
-  update of up to 40 s there; the next run judges that change at global
-  route.
+- The slice's setup misses by 128.6 ps on its extracted layout (slice run
+  6, TNS -107,829.7 ps), on paths from the row capture's `np_valid` and the
+  scheduler's candidates through the grant into the queue manager's
+  pointers, 26 cells deep. Global routing's estimate read -31.5 ps at the
+  end of its stage, and the same netlist routed again globally read
+  -11.6 ps: the estimate is some 100 ps better than the extraction there,
+  with 1.17 to 1.27 times the wire capacitance on nets of 5 to 50 fF
+  (runs/sbuf_slice_route.rst). Repair before routing thus works on figures
+  that the layout does not give. The repair stage after routing (`make
+  slice-eco`) reached -94.7 ps (SLVT swaps to 19.05% of the top's cells,
+  slew and setup repair without buffer removal, which crashes on extracted
+  parasitics); its detailed routing with the untouched wires kept did not
+  converge (9,543 violations after four passes) and was stopped. The stage
+  now routes every net again from its guides, which has not run yet. On
+  these figures the pointer paths need RTL work as well as layout work.
+- A whole run from an empty build folder does not fit in one working
+  session on the slower machines: on the sixth run's, the slice's
+  placement took 17 minutes, its clock tree 86, global route 56 and detailed
+  routing 78, before the repair after routing and sign-off (the whole
+  sign-off run took 77 minutes on fourteen jobs). The bank's committed views
+  let the slice start at once. A trial of the tree stage without setup
+  repair (commit 76d1905) saved 32 minutes over the tree and global-route
+  stages for a like worst slack (-29.7 ps against -31.5 ps at the end of
+  global routing) and twice the total negative slack; the flow keeps setup
+  repair there, with which the routed run was made.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
@@ -93,13 +104,15 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   the bank. A trial of split, balanced branches in the bank narrowed its
   flip-flops but moved them away from the SRAMs and cost 30 ps of setup,
   and was not adopted (runs/sbuf_bank_route.rst).
+- The slice's static IR drop fails in run 6 (2.97% on VDD, 2.47% on VSS,
+  against 2%), worst inside the banks' outlines, where the drop analysis
+  puts each bank's 61.82 mW; the fourth run passed, and the grid has not
+  changed since. The grid over the banks is to be strengthened.
 - Flat timing on the fourth run's clock-tree database found shift-mode hold
   51.3 ps short from `rst_n` to the core reset synchronizer, which the flow's
-  functional SDC left unrepaired. Hold repair now covers both reset pins
-  (commit f5149bf), but the fourth run was made before it. On the sixth
-  run's clock-tree database, which has it, flat shift-mode hold is +5.4 ps
-  at FF (`make own-flat-timing`, runs/sbuf_slice_route.rst); no routed slice
-  has it yet.
+  functional SDC left unrepaired. Hold repair covers both reset pins from
+  commit f5149bf on, and sign-off finds no shift-mode hold miss on the
+  routed sixth run.
 - Six of the bank's mutant survivors sit in ECC decode paths that error
   injection cannot reach (it covers bits 0 and 1 of data word 0 only). A word
   and bit select in the injection register would reach them, but the design
@@ -107,9 +120,11 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 - The bank's hold slack is +2.7 ps at its SRAM inputs on its own; flat
   timing with run P's banks read +3.5 ps there on estimated slice wires.
 - The RTL is not frozen. The slice is routed on its last change (commit
-  6a07fd6, a kept reset register for each bank), but misses setup by 98.8 ps
-  on the queue manager's pointers before any repair after routing; whether
-  that repair closes them decides whether those paths need RTL work first.
+  6a07fd6, a kept reset register for each bank), but misses setup by
+  128.6 ps on the queue manager's pointers, and the repair after routing
+  reached -94.7 ps on them: the grant-to-pointer update needs RTL work
+  (a registered grant, or the pointer update moved a cycle later) before
+  freeze.
 
 ## Using it
 
@@ -126,7 +141,7 @@ models.
 | `make model` | both Murphi models (outside CI) |
 | `make bank-final bank-views` | the bank to GDS and its abstract and timing views |
 | `make bank-views-commit` | copies the bank's abstract and timing views into `views/sbuf_bank`, which the slice's flow and sign-off read; the bank's `signoff run` checks that its build gives them again |
-| `make slice-route slice-eco slice-final` | the slice's detailed routing, its repair on the extracted layout (SLVT swaps, slew, setup and hold repair, with the changed nets routed again) and its final database and GDS |
+| `make slice-route slice-eco slice-final` | the slice's detailed routing, its repair on the extracted layout (SLVT swaps, slew, setup and hold repair, then every net routed again from its guides) and its final database and GDS; `SLICE_FINAL_FROM=route` makes the final database from the routed one without the repair |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
 | `make own-checks`, `check-xprop`, `check-scan-slice`, `check-vt-bank` | the project's own checks of targets that `signoff` does not measure (flat timing, clock tree across both levels, channels and utilization, bus plan, four-state reset, scan shift, SLVT share) |
 
