@@ -858,7 +858,14 @@ compares by proof and then over random cycles where the proof is
 incomplete, and ``equiv`` proves the final netlist equal to the
 synthesised one, while the bench passes on both netlists (``gatesim``), so
 the misses lie between the RTL and synthesis, or in the matching of the
-631 RTL registers without a partner; which of these holds is open.
+631 RTL registers without a partner; which of these holds is open. Its
+list of points (``rtl/points.txt``) holds 2 differing outputs, 50
+differing registers, 1,644 unmatched registers, 1,000 undecided registers,
+55 unmatched bank inputs and 843 entries found on one side only; the
+unmatched registers include the row launch registers
+(``g_row[0].u_launch.east_ln_entry[*]``, ``east_wr_bank[*]``), and the
+unmatched bank inputs are bus inputs of the same names
+(``wbus_in_ln_entry[*]``); whether those registers drive them was not traced.
 
 The project's checks on the sixth run's final layout (slice SPEF from the
 final stage, the bank's rebuilt netlist and SPEF):
