@@ -142,11 +142,15 @@ slice-eco: $(SLICE)/5_3_eco.odb
 # the layout can be signed off while the repair stage is unfinished; the
 # choice is part of the stage's stamp.
 SLICE_FINAL_FROM := eco
-export SLICE_FINAL_DB := $(if $(filter route,$(SLICE_FINAL_FROM)),5_2_route,5_3_eco)
-SLICE_FINAL_STAMP := $(if $(filter route,$(SLICE_FINAL_FROM)),route,eco).hash
+SLICE_FINAL_DB_eco := 5_3_eco
+SLICE_FINAL_DB_route := 5_2_route
+export SLICE_FINAL_DB := $(SLICE_FINAL_DB_$(SLICE_FINAL_FROM))
+ifeq ($(SLICE_FINAL_DB),)
+$(error SLICE_FINAL_FROM is eco or route, not '$(SLICE_FINAL_FROM)')
+endif
 
-$(SLICE)/final.hash: $(SLICE)/$(SLICE_FINAL_STAMP) FORCE
-	$(call stamp,$(SLICE)/$(SLICE_FINAL_STAMP) flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,$(SLICE_FINAL_DB))
+$(SLICE)/final.hash: $(SLICE)/$(SLICE_FINAL_FROM).hash FORCE
+	$(call stamp,$(SLICE)/$(SLICE_FINAL_FROM).hash flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/final.tcl,$(SLICE_FINAL_DB))
 
 $(SLICE)/6_final.odb: $(SLICE)/final.hash | $(SLICE)/$(SLICE_FINAL_DB).odb
 	$(call slice_stage,final)

@@ -566,8 +566,10 @@ converged in 4,674 s on fourteen threads with no marker. The repair stage
 after routing took setup from -128.6 ps extracted to -94.7 ps before its
 detailed routing, which kept the untouched nets' wires, stalled at 9,543
 violations after four passes and was stopped; the final stage was then made
-from the routed database (``SLICE_FINAL_FROM=route``) and the whole
-``signoff run signoff/sbuf_slice.toml -j 14`` started on it
+from the routed database (``SLICE_FINAL_FROM=route``), and the whole
+``signoff run signoff/sbuf_slice.toml -j 14`` on it (4,627 s) ended
+``SIGNOFF FAIL sbuf_slice (not signed off): 24 passed; failed: rtl, ir,
+slack, record; open: electrical, levels``, DRC and LVS passing
 (:doc:`sbuf_slice_route`). Beside it, the tree-only stage of 76d1905 was
 run through global route in a trial build folder, and a probe compared
 the global-route estimate with the routed SPEF on one netlist (-11.6 ps

@@ -134,9 +134,10 @@ foreach {name status} $statuses {
 check_legal
 connect_supplies
 
-# new wires
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from new guides.
+# new guides
+# The incremental global route gives new guides to the nets of new, resized
+# and moved cells, which are counted here; every net loses its wires before
+# the detailed route below.
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -148,12 +149,7 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "cells new or resized: $changed, nets routed again: [dict size $nets]"
+puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 elapsed "incremental global route"
