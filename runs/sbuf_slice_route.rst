@@ -695,6 +695,14 @@ router's passes and no antenna violation (``route.log``):
    * - 8
      - 0
 
+Before it ran, a copy of the repair stage's script was run on the global-route
+database in a scratch folder, up to its incremental global route and with
+no detailed route: with placement estimates it stopped at ``repair_design``
+(``EST-0104``, inconsistent parasitics state, which the stage's own reading
+of a SPEF does not meet); with no parasitics and setup repair left out it
+ran to its end (519 hold buffers, 1,038 nets to route again). That tried
+the script's steps, not its figures.
+
 The repair stage after routing (``make slice-eco``, the scripts of commit
 54d4510 before its change to the detailed route) ran on the
 routed database; its extraction took 58 s. Its ``elapsed:`` lines:
