@@ -6,7 +6,8 @@ eastbound bus leaves the slice's row launch register, enters the westmost
 bank on ``wbus_in_*`` and passes through each bank to the next on
 ``wbus_out_*``. The westbound bus leaves each bank on ``rbus_out_*``, merges
 with what arrives on ``rbus_in_*`` from the east, and reaches the slice's row
-capture register. Neither bus has a register between the slice and the last
+capture register, or for the next-pointer fields the queue manager's capture
+register. Neither bus has a register between the slice and the last
 bank, so a whole row is crossed in one cycle of ``clk``.
 
 Every port delay is set so that it holds at all four positions, and so in all
@@ -40,7 +41,8 @@ figures, all at the slow corner with the derates in.
        column and a 10 um channel
    * - slice capture
      - 120 ps
-     - west edge of position 0 to the row capture register, setup included
+     - west edge of position 0 to the row capture register (the queue
+       manager's for the next-pointer fields), setup included
    * - bank crossing
      - 170 ps
      - one bank, port to port

@@ -203,7 +203,11 @@ of 9. The spare cycle holds the second decode stage, which every bank's read
 passes once, so all banks return at the same latency.
 
 A next-pointer read issued with a grant is captured at the top in cycle G+6,
-and the head it gives can be granted in cycle G+6. A free-index pop decided in
+and the head it gives can be granted in cycle G+6. Its fields are captured in
+the queue manager, beside the scheduler that reads them, rather than in the
+row capture registers; the scheduler's match of the response to a port's
+candidate is formed in the cycle before, with the response on the bus, and
+registered. A free-index pop decided in
 cycle P is captured at the top, and enters the allocator cache, in cycle P+6.
 Next-pointer and free-index responses use their own westbound fields, so their
 latency differs from the cell read without collisions.
@@ -324,7 +328,12 @@ banks in one row held the slice to 0.18 cells per cycle in a directed test.
 
 Each accepted cell goes into a bank whose cache is not empty and which is not
 the bank of the read granted in the same cycle. Among those, the bank with
-most cached indices is chosen, and ties go round robin. A cell dropped by the
+most cached indices is chosen, and ties go round robin. The first and second
+choices are registers: each cycle ranks the banks for the next one under each
+outcome of its own take (none, from the first choice, from the second), and
+the take selects among the three. The scheduler compares every port's
+candidate pointer with the first choice beside its port choice, so the
+allocator learns of a conflict one gate after the grant. A cell dropped by the
 framing rules takes no index.
 
 A credit on ``ing_credit`` lets the crossbar send one cell. The slice keeps

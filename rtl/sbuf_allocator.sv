@@ -15,6 +15,13 @@ module sbuf_allocator
   input  logic                                gr_valid,
   input  logic [BANK_BITS-1:0]                gr_bank,
 
+  // The bank of first choice goes to the scheduler, which tells whether the
+  // read granted in this cycle is from it. The scheduler forms that from
+  // each port's candidate beside its port choice, so the choice here waits
+  // for one gate after the grant rather than for the granted pointer.
+  output logic [BANK_BITS-1:0]                first_choice,
+  input  logic                                conflict,
+
   // free cell for the ingress cell
   output logic [BANK_BITS-1:0]                alloc_bank,
   output logic [CELL_INDEX_BITS-1:0]          alloc_index,
@@ -48,7 +55,6 @@ module sbuf_allocator
   logic [COUNT_BITS-1:0]      cached_base [BANKS];
   logic [COUNT_BITS-1:0]      reserved_base [BANKS];
 
-  logic [BANKS-1:0]           beats [BANKS];
   logic [BANKS-1:0]           first;
   logic [BANKS-1:0]           second;
   logic [BANKS-1:0]           chosen;
@@ -59,7 +65,6 @@ module sbuf_allocator
   logic [CELL_INDEX_BITS-1:0] second_index;
   logic [BANK_BITS-1:0]       first_after;
   logic [BANK_BITS-1:0]       second_after;
-  logic                       conflict;
   logic                       available;
 
   logic [POSITIONS-1:0]       open [ROWS];
@@ -105,28 +110,69 @@ module sbuf_allocator
     return bank < other;
   endfunction
 
-  // bank ranking from registered counts
-  always_comb begin
+  // Bank ranking: the most cached indices first, ties in round robin order
+  // from the rotation pointer. Returns the second choice above the first,
+  // each one-hot.
+  function automatic logic [2*BANKS-1:0] rank(
+    input logic [BANKS-1:0][COUNT_BITS-1:0] counts,
+    input logic [BANK_BITS-1:0]             start
+  );
+    // bank b beats bank o at bit BANKS*b+o; a flat vector, since Icarus,
+    // which runs the four-state check, takes no variable index into a
+    // packed array of vectors on the left of an assignment
+    logic [BANKS*BANKS-1:0] beats;
+    logic [BANKS-1:0]       top;
+    logic [BANKS-1:0]       next;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int other = 0; other < BANKS; other++) begin
         if (bank == other)
-          beats[bank][other] = 1'b1;
-        else if (cached[bank] != cached[other])
-          beats[bank][other] = cached[bank] > cached[other];
+          beats[BANKS*bank + other] = 1'b1;
+        else if (counts[bank] != counts[other])
+          beats[BANKS*bank + other] = counts[bank] > counts[other];
         else
-          beats[bank][other] = earlier(BANK_BITS'(bank), BANK_BITS'(other), rotation);
+          beats[BANKS*bank + other] = earlier(BANK_BITS'(bank), BANK_BITS'(other), start);
       end
     end
-  end
+    for (int bank = 0; bank < BANKS; bank++)
+      top[bank] = &beats[BANKS*bank +: BANKS];
+    for (int bank = 0; bank < BANKS; bank++)
+      next[bank] = !top[bank] && &(beats[BANKS*bank +: BANKS] | top);
+    return {next, top};
+  endfunction
+
+  // The first and second choices are registers, ranked in the cycle before
+  // from the counts and rotation that each outcome of that cycle's take
+  // leaves: no take, a take from the first choice, or one from the second.
+  // The take then only selects, so the choice is ready early in its cycle.
+  logic [BANKS-1:0][COUNT_BITS-1:0] counts_kept;
+  logic [BANKS-1:0][COUNT_BITS-1:0] counts_first;
+  logic [BANKS-1:0][COUNT_BITS-1:0] counts_second;
+  logic [2*BANKS-1:0]               rank_kept;
+  logic [2*BANKS-1:0]               rank_first;
+  logic [2*BANKS-1:0]               rank_second;
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      first[bank] = &beats[bank];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      counts_kept[bank] = cached_base[bank];
+      counts_first[bank] = cached_base[bank] - COUNT_BITS'(first[bank]);
+      counts_second[bank] = cached_base[bank] - COUNT_BITS'(second[bank]);
+    end
+    rank_kept = rank(counts_kept, rotation);
+    rank_first = rank(counts_first, first_after);
+    rank_second = rank(counts_second, second_after);
   end
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      second[bank] = !first[bank] && &(beats[bank] | first);
+  // With no count and the rotation at bank 0, bank 0 comes first and bank 1
+  // second.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      {second, first} <= {BANKS'(2), BANKS'(1)};
+    else if (!in_append)
+      {second, first} <= rank_kept;
+    else if (conflict)
+      {second, first} <= rank_second;
+    else
+      {second, first} <= rank_first;
   end
 
   always_comb begin
@@ -143,7 +189,7 @@ module sbuf_allocator
   end
 
   // final choice against this cycle's grant
-  assign conflict = gr_valid && gr_bank == first_bank;
+  assign first_choice = first_bank;
   assign alloc_bank = conflict ? second_bank : first_bank;
   assign alloc_index = conflict ? second_index : first_index;
   assign chosen = conflict ? second : first;
@@ -335,6 +381,19 @@ module sbuf_allocator
   allocation_available: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !in_valid || available);
 
   cell_on_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !in_valid || outstanding != '0);
+
+  // the registered choice is the ranking of the present counts
+  logic [BANKS-1:0][COUNT_BITS-1:0] counts_now;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      counts_now[bank] = cached[bank];
+  end
+
+  choice_ranked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) {second, first} == rank(counts_now, rotation));
+
+  // the scheduler's conflict is that of the granted read
+  conflict_of_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) conflict == (gr_valid && gr_bank == first_bank));
 
   for (genvar row = 0; row < ROWS; row++) begin : g_check
     response_for_pop: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !fl_valid[row] || response_due[row]);

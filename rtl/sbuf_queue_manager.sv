@@ -12,6 +12,10 @@ module sbuf_queue_manager #(
   // allocation for that cell
   input  logic [2:0]  alloc_bank,
   input  logic [7:0]  alloc_index,
+
+  // the allocator's first bank, and whether this cycle's read is from it
+  input  logic [2:0]  alloc_choice,
+  output logic        alloc_conflict,
   output logic        in_append,
   output logic        in_drop,
   output logic [2:0]  in_copies,
@@ -31,9 +35,9 @@ module sbuf_queue_manager #(
   output logic        gr_stomp,
   output logic [1:0]  gr_port,
 
-  // next-pointer response, both rows merged
-  input  logic        np_valid,
-  input  logic [15:0] np_entry,
+  // next-pointer responses on both rows' westbound buses
+  input  logic [1:0]        np_bus_valid,
+  input  logic [1:0][15:0]  np_bus_entry,
 
   // header of a returned cell read, both rows merged
   input  logic        rt_valid,
@@ -64,7 +68,8 @@ module sbuf_queue_manager #(
   logic [POINTER_BITS-1:0] gr_pointer;
   logic [4:0]              gr_source;
   logic                    gr_list;
-  logic                    gr_end;
+  logic [SOURCES-1:0]      gr_hit;
+  logic [SOURCES-1:0]      gr_finish;
   logic [PORTS-1:0]        underrun_port;
   logic [PORTS-1:0][1:0]   candidate_class;
 
@@ -93,6 +98,31 @@ module sbuf_queue_manager #(
   logic [POINTER_BITS-1:0] append_pointer;
 
   assign append_pointer = {alloc_bank, alloc_index};
+
+  // Next-pointer responses, at most one row at a time, are captured here
+  // rather than at the rows, beside the scheduler that reads them in the
+  // cycle after. The start bit is formed before the register.
+  logic                  np_coming;
+  logic                  np_valid;
+  logic [15:0]           np_entry;
+  logic                  np_start;
+  logic [15:0]           np_bus_choice;
+
+  assign np_coming = |np_bus_valid;
+  assign np_bus_choice = np_bus_valid[1] ? np_bus_entry[1] : np_bus_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      np_valid <= 1'b0;
+    end else begin
+      np_valid <= np_coming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    np_entry <= np_bus_choice;
+    np_start <= |np_bus_choice[ENTRY_MASK_LSB +: 4];
+  end
 
   // next-pointer reads in flight, six stages
   logic [5:0]      tag_valid;
@@ -127,7 +157,7 @@ module sbuf_queue_manager #(
   assign arrival_pointer = np_entry[POINTER_BITS-1:0];
   assign arrival_eop = np_entry[ENTRY_EOP];
   assign arrival_mask = np_entry[ENTRY_MASK_LSB +: 4];
-  assign arrival_start = |arrival_mask;
+  assign arrival_start = np_start;
 
   // heads in turn, source 8p+c being unicast queue 4p+c for c < 4 and the
   // cursor of port p in multicast queue c-4 above
@@ -172,7 +202,7 @@ module sbuf_queue_manager #(
       .append_eop      (append_eop),
       .append_pointer  (append_pointer),
       .offer           (offer_queue[q]),
-      .grant           (gr_valid & (gr_source == 5'(S))),
+      .grant           (gr_hit[S]),
       .grant_next      (gr_next),
       .arrive          (arrive),
       .arrival_pointer (arrival_pointer),
@@ -221,8 +251,8 @@ module sbuf_queue_manager #(
 
       assign arrive[2*p] = arrival & (arrival_source == 5'(S)) & ~arrival_list;
       assign arrive[2*p+1] = arrival & (arrival_source == 5'(S)) & arrival_list;
-      assign grant[p] = gr_valid & (gr_source == 5'(S));
-      assign finish[p] = (gr_valid | gr_stomp) & gr_end & (gr_source == 5'(S));
+      assign grant[p] = gr_hit[S];
+      assign finish[p] = gr_finish[S];
 
       assign source_valid[S] = head_valid[p];
       assign source_pending[S] = head_pending[p];
@@ -305,7 +335,7 @@ module sbuf_queue_manager #(
     .coming_valid    (tag_valid[4]),
     .coming_source   (tag_source[4]),
     .coming_list     (tag_list[4]),
-    .np_valid        (np_valid),
+    .np_coming       (np_coming),
     .arrival_pointer (arrival_pointer),
     .arrival_start   (arrival_start),
     .arrival_eop     (arrival_eop),
@@ -315,6 +345,8 @@ module sbuf_queue_manager #(
     .underrun_limit  (underrun_limit),
     .rt_valid        (rt_valid),
     .rt_length       (rt_header[HDR_LENGTH_LSB +: 6]),
+    .write_bank      (alloc_choice),
+    .gr_conflict     (alloc_conflict),
     .gr_valid        (gr_valid),
     .gr_stomp        (gr_stomp),
     .gr_port         (gr_port),
@@ -322,7 +354,9 @@ module sbuf_queue_manager #(
     .gr_next         (gr_next),
     .gr_source       (gr_source),
     .gr_list         (gr_list),
-    .gr_end          (gr_end),
+    .gr_end          (),
+    .gr_hit          (gr_hit),
+    .gr_finish       (gr_finish),
     .underrun_port   (underrun_port),
     .candidate_class (candidate_class)
   );
@@ -354,7 +388,7 @@ module sbuf_queue_manager #(
   assign cell_source = {in_header[HDR_PORT_LSB +: 2], 1'b0, in_header[HDR_CLASS_LSB +: 2]};
   assign cell_list = |(cell_queue[PORTS*CLASSES-1:0] & append_list);
   assign cell_link = |(cell_queue[PORTS*CLASSES-1:0] & link_ready[PORTS*CLASSES-1:0]);
-  assign tail_granted = gr_valid & ~gr_next & (gr_source == cell_source) & (gr_list == cell_list);
+  assign tail_granted = gr_hit[cell_source] & ~gr_next & (gr_list == cell_list);
 
   assign ln_valid = (in_append & ~in_header[HDR_MULTICAST] & cell_link & ~tail_granted)
                     | (|(append_queue[QUEUES-1:PORTS*CLASSES] & link_ready[QUEUES-1:PORTS*CLASSES]));

@@ -15,8 +15,6 @@ module sbuf_row_capture
   input  logic [CELL_PARITY_BITS-1:0] west_rd_parity,
   input  logic                        west_rd_corrected,
   input  logic                        west_rd_uncorrectable,
-  input  logic                        west_np_valid,
-  input  logic [ENTRY_BITS-1:0]       west_np_entry,
   input  logic                        west_fl_valid,
   input  logic [CELL_INDEX_BITS-1:0]  west_fl_index,
   input  logic                        west_busy,
@@ -28,8 +26,6 @@ module sbuf_row_capture
   output logic [CELL_PARITY_BITS-1:0] rd_parity,
   output logic                        rd_corrected,
   output logic                        rd_uncorrectable,
-  output logic                        np_valid,
-  output logic [ENTRY_BITS-1:0]       np_entry,
   output logic                        fl_valid,
   output logic [CELL_INDEX_BITS-1:0]  fl_index,
   output logic                        busy
@@ -37,24 +33,24 @@ module sbuf_row_capture
 
   logic read_clk;
 
+  // The westbound next-pointer fields are captured in the queue manager,
+  // beside the scheduler that reads them in the same cycle.
+
   // Busy resets high, so ready cannot rise before the banks' own busy has
   // been captured.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
-      np_valid <= 1'b0;
       fl_valid <= 1'b0;
       busy <= 1'b1;
     end else begin
       rd_valid <= west_rd_valid;
-      np_valid <= west_np_valid;
       fl_valid <= west_fl_valid;
       busy <= west_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    np_entry <= west_np_entry;
     fl_index <= west_fl_index;
   end
 

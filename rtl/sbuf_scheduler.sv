@@ -22,8 +22,9 @@ module sbuf_scheduler
   input  logic [4:0]                                  coming_source,
   input  logic                                        coming_list,
 
-  // next-pointer response landing in this cycle
-  input  logic                                        np_valid,
+  // a next-pointer response on the bus, to land in the next cycle, and the
+  // response landing in this cycle
+  input  logic                                        np_coming,
   input  logic [POINTER_BITS-1:0]                     arrival_pointer,
   input  logic                                        arrival_start,
   input  logic                                        arrival_eop,
@@ -37,6 +38,11 @@ module sbuf_scheduler
   input  logic                                        rt_valid,
   input  logic [5:0]                                  rt_length,
 
+  // the allocator's first bank for this cycle's write; the granted read is
+  // from it
+  input  logic [BANK_BITS-1:0]                        write_bank,
+  output logic                                        gr_conflict,
+
   output logic                                        gr_valid,
   output logic                                        gr_stomp,
   output logic [1:0]                                  gr_port,
@@ -45,6 +51,11 @@ module sbuf_scheduler
   output logic [4:0]                                  gr_source,
   output logic                                        gr_list,
   output logic                                        gr_end,
+
+  // the granted source and the source whose packet ends, one-hot, so that
+  // a queue sees its grant without decoding gr_source
+  output logic [8*PORTS-1:0]                          gr_hit,
+  output logic [8*PORTS-1:0]                          gr_finish,
 
   // underrun stomp issued by port p, and the class of every port's candidate
   output logic [PORTS-1:0]                            underrun_port,
@@ -116,8 +127,9 @@ module sbuf_scheduler
     end
   end
 
-  // match the landing response one cycle early. A port's candidate and turn
-  // change only before a cycle in which the port rests, so the match holds.
+  // match the landing response one cycle early, with the response on the
+  // bus, so that the match is a register. A port's candidate and turn change
+  // only before a cycle in which the port rests, so the match holds.
   logic [PORTS-1:0] arriving;
 
   always_ff @(posedge clk) begin
@@ -125,12 +137,12 @@ module sbuf_scheduler
       arriving <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        arriving[p] <= coming_valid & (coming_source == {2'(p), view_index[p]}) & (coming_list == view_turn[p]);
+        arriving[p] <= np_coming & coming_valid & (coming_source == {2'(p), view_index[p]}) & (coming_list == view_turn[p]);
       end
     end
   end
 
-  assign view_arriving = arriving & {PORTS{np_valid}};
+  assign view_arriving = arriving;
 
   // port requests
   logic [PORTS-1:0]                   cell_available;
@@ -206,6 +218,27 @@ module sbuf_scheduler
         gr_pointer = gr_pointer | pointer_choice[p];
       end
     end
+  end
+
+  // A port's candidate is one-hot, so the source granted is the selected
+  // port's candidate.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      gr_hit[8*p +: 8] = candidate[8*p +: 8] & {CANDIDATES{select[p] & ~stomp_choice[p]}};
+      gr_finish[8*p +: 8] = candidate[8*p +: 8] & {CANDIDATES{select[p] & (end_choice[p] | stomp_choice[p])}};
+    end
+  end
+
+  // The granted read is from the write's bank when the selected port's
+  // pointer is. Each port's match is formed beside the port choice, so that
+  // only the select follows the grant.
+  logic [PORTS-1:0] bank_match;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      bank_match[p] = (pointer_choice[p] >> CELL_INDEX_BITS) == POINTER_BITS'(write_bank);
+    end
+    gr_conflict = |(select & ~stomp_choice & bank_match);
   end
 
   always_comb begin
@@ -510,6 +543,25 @@ module sbuf_scheduler
         end
       end
     end
+  end
+
+  // Assertions are held off until the reset has been low at a clock edge,
+  // as in the allocator. Synthesis removes them.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // each port has one candidate, and the one-hot grant is gr_source decoded
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    candidate_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot(candidate[8*p +: 8]));
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_check_source
+    hit_decoded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gr_hit[s] == (gr_valid && gr_source == 5'(s)));
+    finish_decoded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gr_finish[s] == ((gr_valid || gr_stomp) && gr_end && gr_source == 5'(s)));
   end
 
 endmodule

@@ -114,8 +114,6 @@ module sbuf_slice
   logic                                   gr_next;
   logic                                   gr_stomp;
   logic [1:0]                             gr_port;
-  logic                                   np_valid;
-  logic [ENTRY_BITS-1:0]                  np_entry;
   logic                                   rt_valid;
   logic [CELL_HEADER_BITS-1:0]            rt_header;
   logic                                   stomp_event;
@@ -132,8 +130,10 @@ module sbuf_slice
   logic [ROWS-1:0][CELL_PARITY_BITS-1:0]  capture_rd_parity;
   logic [ROWS-1:0]                        capture_rd_corrected;
   logic [ROWS-1:0]                        capture_rd_uncorrectable;
-  logic [ROWS-1:0]                        capture_np_valid;
-  logic [ROWS-1:0][ENTRY_BITS-1:0]        capture_np_entry;
+  logic [ROWS-1:0]                        bus_np_valid;
+  logic [ROWS-1:0][ENTRY_BITS-1:0]        bus_np_entry;
+  logic [BANK_BITS-1:0]                   write_choice;
+  logic                                   write_conflict;
   logic [ROWS-1:0]                        capture_fl_valid;
   logic [ROWS-1:0][CELL_INDEX_BITS-1:0]   capture_fl_index;
   logic [ROWS-1:0]                        capture_busy;
@@ -212,6 +212,8 @@ module sbuf_slice
     .in_append(in_append),
     .gr_valid(gr_valid),
     .gr_bank(gr_bank),
+    .first_choice(write_choice),
+    .conflict(write_conflict),
     .alloc_bank(alloc_bank),
     .alloc_index(alloc_index),
     .pop_valid(pop_valid),
@@ -232,6 +234,8 @@ module sbuf_slice
     .in_header_ok(in_header_ok),
     .alloc_bank(alloc_bank),
     .alloc_index(alloc_index),
+    .alloc_choice(write_choice),
+    .alloc_conflict(write_conflict),
     .in_append(in_append),
     .in_drop(in_drop),
     .in_copies(in_copies),
@@ -246,8 +250,8 @@ module sbuf_slice
     .gr_next(gr_next),
     .gr_stomp(gr_stomp),
     .gr_port(gr_port),
-    .np_valid(np_valid),
-    .np_entry(np_entry),
+    .np_bus_valid(bus_np_valid),
+    .np_bus_entry(bus_np_entry),
     .rt_valid(rt_valid),
     .rt_header(rt_header),
     .quantum(quantum),
@@ -255,14 +259,14 @@ module sbuf_slice
     .stomp_event(stomp_event)
   );
 
-  // next-pointer responses, at most one row at a time
-  assign np_valid = |capture_np_valid;
-  assign np_entry = capture_np_valid[1] ? capture_np_entry[1] : capture_np_entry[0];
-
   // rows of banks, position 0 next to the top
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     eastbound_t launch;
     westbound_t capture;
+
+    // next-pointer responses go to the queue manager's capture register
+    assign bus_np_valid[row] = capture.np_valid;
+    assign bus_np_entry[row] = capture.np_entry;
 
     sbuf_row_launch #(
       .BANKS(BANKS),
@@ -323,8 +327,6 @@ module sbuf_slice
       .west_rd_parity(capture.rd_parity),
       .west_rd_corrected(capture.rd_corrected),
       .west_rd_uncorrectable(capture.rd_uncorrectable),
-      .west_np_valid(capture.np_valid),
-      .west_np_entry(capture.np_entry),
       .west_fl_valid(capture.fl_valid),
       .west_fl_index(capture.fl_index),
       .west_busy(capture.busy),
@@ -334,8 +336,6 @@ module sbuf_slice
       .rd_parity(capture_rd_parity[row]),
       .rd_corrected(capture_rd_corrected[row]),
       .rd_uncorrectable(capture_rd_uncorrectable[row]),
-      .np_valid(capture_np_valid[row]),
-      .np_entry(capture_np_entry[row]),
       .fl_valid(capture_fl_valid[row]),
       .fl_index(capture_fl_index[row]),
       .busy(capture_busy[row])

@@ -14,9 +14,13 @@ add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # straps over the banks, and the mesh under the bumps
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+# Slice run 6's grid (M7 every 10.8 um, M8 and M9 every 6.4 um for each net)
+# dropped 2.97% on VDD and 2.47% on VSS at the banks. The same layout with
+# its grid rebuilt read 2.16% and 1.60% with M7 every 5.4 um, and 1.72% and
+# 1.41% with M8 and M9 every 4.8 um as well (runs/sbuf_slice_route.rst).
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 1.6
+add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 1.6
 
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

@@ -281,10 +281,16 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 stitch 9 [snake $ring_flops]
 
 # port buffers and electrical repair
+# The timing-driven placement ends by going back to its best snapshot
+# (GPL-0998), which leaves some overflow: in the seventh run a flip-flop
+# stayed over a bank, further from a row than the legaliser's default
+# window of 500 sites and 100 rows (DPL-0036). Half a bank's width and
+# height lets such a cell reach the nearest row.
+set legal_window {1500 300}
 buffer_ports
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legal_window
 check_placement -verbose
 elapsed "port buffers and first repair"
 
@@ -293,7 +299,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 elapsed "setup repair" 1
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legal_window
 check_placement -verbose
 global_connect
 
