@@ -34,7 +34,7 @@ module sbuf_row_capture
   logic read_clk;
 
   // The westbound next-pointer fields are captured in the queue manager,
-  // beside the scheduler that reads them in the same cycle.
+  // beside the scheduler that reads them in the cycle after.
 
   // Busy resets high, so ready cannot rise before the banks' own busy has
   // been captured.

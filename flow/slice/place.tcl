@@ -284,8 +284,10 @@ stitch 9 [snake $ring_flops]
 # The timing-driven placement ends by going back to its best snapshot
 # (GPL-0998), which leaves some overflow: in the seventh run a flip-flop
 # stayed over a bank, further from a row than the legaliser's default
-# window of 500 sites and 100 rows (DPL-0036). Half a bank's width and
-# height lets such a cell reach the nearest row.
+# window of 500 sites and 100 rows (DPL-0036). The window is given in
+# microns: 1500 by 300 takes in the whole die, and the legaliser still
+# puts each cell on the nearest free site (seventh run: no failure, the
+# report reads +/- 27777 sites and 1111 rows).
 set legal_window {1500 300}
 buffer_ports
 estimate_parasitics -placement
