@@ -515,6 +515,42 @@ The run records give the paths and the reasons.
      - 0
      - not routed
      - not kept
+   * - slice repair 6b, every net routed again (commit b331b78)
+     - slice
+     - repair as in repair 6, then detailed routing from the guides (2 h 53 min), stopped on one marker
+     - -125.7 extracted in a scratch session, from -94.7 before rerouting
+     - -66,745.4
+     - +5.5
+     - 0
+     - 1 router marker after 25 passes
+     - not read
+   * - slice place 7, RTL of e39895b (next-pointer capture, registered bank choice, one-hot grant), new grid
+     - slice
+     - detailed placement, repaired (1,657 s)
+     - +1.1
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - not read
+   * - slice clock tree 7
+     - slice
+     - clock tree, repaired (2,298 s)
+     - -7.6
+     - -109.5
+     - +8.7, 300 hold buffers
+     - not routed
+     - not routed
+     - not read
+   * - slice global route 7, :doc:`sbuf_slice_route`
+     - slice
+     - global route, repaired (1,892 s)
+     - -22.2
+     - -511.8
+     - +5.4
+     - 0
+     - not routed
+     - 188,114, macros included
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -574,3 +610,14 @@ slack, record; open: electrical, levels``, DRC and LVS passing
 run through global route in a trial build folder, and a probe compared
 the global-route estimate with the routed SPEF on one netlist (-11.6 ps
 against -128.6 ps).
+
+The next session found the build folder kept. The sixth run's repair stage
+was run in its new form (every net routed again from its guides): its
+routing stopped on one marker after 25 passes, and a scratch extraction of
+that database read -125.7 ps, so the repair's gain did not survive the
+rerouting. The RTL's grant paths were restructured without a change of
+cycle, the grid over the banks was made denser after trials on the sixth
+run's layout (1.72% and 1.41% against 2.97% and 2.47%), and the seventh
+run reached the end of global route at -22.2 ps (TNS -511.8 ps) in a build
+folder of its own; its detailed routing had not finished at the landing
+(:doc:`sbuf_slice_route`).

@@ -890,3 +890,240 @@ final stage, the bank's rebuilt netlist and SPEF):
 - ``make check-vt-slice``: PASS, SLVT 13.38% of 46,427 top cells.
 - ``make check-scan-slice``: PASS, every chain shifts its full length
   (8,059 scan flip-flops at the top and 26,752 in the banks).
+
+Sixth run: where the setup misses start
+---------------------------------------
+A scratch OpenSTA session on the sixth run's final netlist and SPEF (the
+project's flat setup: ``scripts/flat_design.tcl``, the functional SDC,
+propagated clocks, SS) listed each of the 2,192 failing endpoints with the
+startpoint of its worst path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - startpoints
+     - endpoints
+     - worst (ps)
+   * - ``g_row[*].u_capture.np_valid``
+     - 1,585
+     - -128.6
+   * - ``u_ingress.in_header[*]``
+     - 247
+     - -47.6
+   * - ``u_queue_manager.g_multicast[*].u_queue.read_turn[*]``
+     - 167
+     - -106.2
+   * - ``u_queue_manager.g_multicast[*].u_queue.cursor_pending[*]``
+     - 41
+     - -39.5
+   * - ``u_queue_manager.u_scheduler.candidate[*]``
+     - 34
+     - -58.3
+   * - others (capture headers, ``ing_data``, launch registers, the core
+       reset, multicast counts, deficit events)
+     - 118
+     - -35.2 and better
+
+The endpoints are the queue manager's: unicast pointers and tails (352
+each), multicast cursor pointers (346) and masks (128), the framing
+positions (112), the multicast queue pointers, tails and held pointers (88,
+88, 83), then the allocator's counts. Reported from the other startpoints
+alone, the worst paths of ``read_turn``, ``candidate`` and
+``cursor_pending`` end at the same register
+(``g_multicast[2].u_queue.queue_pointer[17]``) through the same cells as
+the worst path from ``np_valid``, at -120.6, -128.3 and -114.8 ps, and
+``in_header``'s worst ends at ``g_row[1].u_launch.east_ln_valid`` at
+-64.2 ps. The shared part is the allocator's choice against the grant: the
+granted pointer's bank compared with the first choice, then the index mux
+into every queue's pointer and tail. The row capture register of
+``np_valid`` stands beside the bank's pins (the placement script puts the
+row registers there), so its path begins with 160 ps of wire and buffers
+into the scheduler.
+
+Grid trials over the banks
+--------------------------
+The sixth run's drop (2.97% on VDD, 2.47% on VSS) sits at the banks, each
+counted at 61.82 mW. Its final database had its grid removed
+(``pdngen -ripup``) and built again by the grid stage's script with other
+M7, M8 and M9 pitches, in scratch sessions; each was analysed by the
+sign-off check's own drop script (its layer resistances and instance
+powers), with the sources placed on that grid's M9 straps under each 16 um
+pad as ``flow/slice/bumps.tcl`` places them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (pitch for each net)
+     - source points VDD, VSS
+     - VDD drop
+     - VSS drop
+   * - sixth run: M7 10.8 um, M8 and M9 6.4 um
+     - 666, 576
+     - 2.97% (20.8 mV)
+     - 2.47% (17.3 mV)
+   * - M7 5.4 um
+     - 666, 576
+     - 2.16% (15.1 mV)
+     - 1.60% (11.2 mV)
+   * - M7 5.4 um, M8 and M9 4.8 um
+     - 864, 792
+     - 1.72% (12.0 mV)
+     - 1.41% (9.9 mV)
+
+The first row equals the sign-off run's figures, so the scratch analysis
+reads as the check does. The grid stage now uses the third grid: M7 straps
+of 0.544 um every 5.4 um for each net (20% of M7, which the slice also
+routes on over the banks) and M8 and M9 straps of 1.6 um every 4.8 um.
+The widths are the sixth run's, whose DRC passed; the new spacings (2.156 um
+on M7, 0.8 um on M8 and M9) have not been through DRC yet. The bump sources in
+``signoff/sbuf_slice.toml`` are written again from it (``make
+slice-bumps``). A trial on the grid stage's database alone, without cells,
+stopped in the drop analysis (``PSM-0069``, unconnected tap and end cells),
+so the trials used the routed layout.
+
+Seventh run: next-pointer capture, registered bank choice, one-hot grant
+------------------------------------------------------------------------
+Three changes to the RTL leave every cycle as it was (the bench's figures
+are unchanged) and take logic off the grant-to-pointer paths:
+
+- The next-pointer fields of both rows' westbound buses are merged and
+  captured in the queue manager instead of the row capture registers, with
+  the start bit formed ahead of the register, and the scheduler registers
+  each port's match of the landing response with the response still on the
+  bus (``arriving``), so that no AND with ``np_valid`` follows.
+- The allocator's first and second choices are registers, ranked in the
+  cycle before for each outcome of that cycle's take; the scheduler
+  compares each port's candidate pointer with the first choice beside its
+  port choice and gives the allocator the conflict (``gr_conflict``)
+  instead of the granted pointer.
+- The scheduler gives the queues the granted source and the finishing
+  source one-hot (``gr_hit``, ``gr_finish``), the selected port's
+  candidate, in place of a compare of ``gr_source`` in each queue.
+
+Assertions check each step against the form it replaces:
+``conflict_of_grant`` and ``choice_ranked`` in the allocator,
+``hit_decoded``, ``finish_decoded`` and ``candidate_one_hot`` in the
+scheduler. Each was seen to fail in the bench (``signoff run --only
+bench``) on a copy of the RTL with one fault: the conflict tied to 0, the
+choices' reset values swapped, the stomp left out of ``gr_hit``, the stomp
+left out of ``gr_finish``, and a candidate reset to two bits (copies of
+the RTL as it stood before the two edits for Icarus below, which change no
+logic). With the faults out, the bench passes with the same figures as before (464 Gb/s,
+read latency 8, acceptance to grant 6, drain 154.67 Gb/s), and the
+four-state check (``make check-xprop-slice``) passes once the ranking's
+beat matrix is a flat vector (Icarus rejected a variable index into a packed
+array of vectors on the left of an assignment).
+
+Wire-free timing of the synthesised netlists (scratch OpenSTA session, SS
+Liberty, ideal clocks, the functional SDC) gives the logic's share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints, worst slack (ps)
+     - sixth run's netlist
+     - next-pointer capture only
+     - all three changes
+   * - multicast queue pointers
+     - 284.2
+     - 318.2
+     - 333.1
+   * - unicast pointers
+     - 285.5
+     - 319.1
+     - 334.6
+   * - unicast tails
+     - 289.8
+     - 319.7
+     - 333.5
+   * - multicast cursor pointers
+     - 288.3
+     - 325.3
+     - 349.3
+   * - allocator
+     - 284.4
+     - 311.5
+     - 324.6
+   * - framing
+     - 287.8
+     - 324.5
+     - 337.3
+
+About 50 ps of logic come off the queue pointers' paths, and the
+next-pointer register no longer stands at the bank pins. The sixth run lost
+some 400 ps between this wire-free figure and its extracted layout on these
+paths, so the changes alone are not expected to close them; the seventh
+run measures how much of the 128.6 ps they take back. Its worst wire-free
+paths now start at the scheduler's candidates and at the ingress header
+(``u_ingress.in_header``, 319.8 ps, through the framing into the queues),
+which no grant change touches.
+
+Seventh run: placement, tree and global route
+---------------------------------------------
+``make slice-global-route THREADS=6`` at commit e39895b (the three RTL
+changes, the new grid, bump sources written again) on the committed bank
+views, in a build folder of its own. The first placement stopped in
+legalisation: the timing-driven placement went back to its best snapshot
+at an overflow of 0.191 (``GPL-0998``; the sixth run's went back at 0.157)
+and left ``u_allocator.cache[0][168]`` over a bank, outside the
+legaliser's default window (``DPL-0036``). With the window widened (a
+value in microns that spans the die) it legalised every cell. Stage
+figures against the sixth run's (SS setup, FF hold, the stages' own
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - sixth run
+     - seventh run
+   * - placement (seconds; setup after repair)
+     - 1,211; -16.3 ps (TNS -292.1 ps)
+     - 1,657 beside other runs; +1.1 ps (TNS 0)
+   * - clock tree (seconds; setup, TNS after repair)
+     - 5,181; -50.7 ps, -12,713.5 ps
+     - 2,298; -7.6 ps, -109.5 ps (300 hold buffers)
+   * - global route (seconds; at the end of the stage)
+     - 3,371; -31.5 ps, TNS -2,069.3 ps, hold +6.3 ps
+     - 1,892; -22.2 ps, TNS -511.8 ps, hold +5.4 ps
+
+At the end of global route the worst endpoints are the scheduler's deficit
+registers (``u_scheduler.deficit[31]`` -22.2 ps, then ``positive``); the
+queue pointers no longer lead. The global-route estimate read some 100 ps
+better than the extraction on the sixth run's queue paths, so these
+figures do not yet say that the routed layout meets.
+
+The stage's clock report on the global-route estimate reads insertion
+563.7 ps and skew 111.0 ps over both levels at SS (99.1 ps at FF), against
+96.4 ps for the sixth run: the tap of the westmost bank pair
+(``clk_tap_0``) came 28.2 ps over the balancing target (14.1 ps in the
+sixth run), which delay buffers cannot mend, and banks 0 and 4 see their
+clock pins at 350.1 ps against 331 to 338 ps for the others. This would
+miss the 100 ps skew limit; it is not yet mended.
+
+Detailed routing (fourteen threads, started while the sixth run's repair
+stage still routed) went 27,666, 7,913, 7,823, 1,679, 580 ... 3, 2 and 2
+violations over its 25 passes, and its marker repair was running at this
+landing; no routed database of the seventh run exists yet.
+
+Sixth run: repair stage with every net routed again
+---------------------------------------------------
+``make slice-eco slice-final THREADS=8`` at commit b331b78 on the sixth
+run's routed database: extraction 90 s; the repair gave the same figures
+as before (-94.7 ps, TNS -28,129.5 ps, hold +10.0 ps, 612 cells new or
+resized, 1,034 nets). With every signal and clock net's wires removed,
+detailed routing went 27,811, 6,943, 7,277, 1,125, 778 ... 18, 5, 5 and
+then one marker through passes 20 to 25 (a short on M5 between
+``net10285`` and ``clknet_0_g_row[0].u_capture.read_clk``), in 2 h 53 min
+beside the seventh run's stages; the stage stopped on that marker (13,303
+s) and wrote only ``5_3_eco_unclean.odb``. The route stage's marker repair
+(a blockage on the marker and the nets routed again) is not in the repair
+stage yet.
+
+A scratch session extracted that database (the flow's rules, M8 and M9
+resistances as in the final stage) and timed it with the flow's
+constraints: setup -125.7 ps at SS (TNS -66,745.4 ps), hold +5.5 ps at
+FF, and 22 pins over the slew limit at SS (949 in the final made from the
+routed database). The -94.7 ps that the repair read on the old extraction
+did not survive the new routing: 3 ps of the 34 ps remain, while the slew
+repair held. No final database or sign-off was made from it.

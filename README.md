@@ -33,8 +33,13 @@ windows the check draws), LVS, routing, equivalence, crossings, power and
 the gate-level runs pass; setup misses by 128.6 ps, IR drop by 0.97 points
 on VDD, 949 pins break the slew limit at SS, the RTL comparison finds
 differences that equivalence with synthesis does not, and no run is
-recorded yet (runs/sbuf_slice_route.rst). Every figure below names
-the run that made it.
+recorded yet (runs/sbuf_slice_route.rst). A seventh run, on RTL whose
+grant paths were restructured without a change of cycle (commit e39895b)
+and on a denser grid over the banks, reached the end of global route at
+-22.2 ps (TNS -511.8 ps) against the sixth run's -31.5 ps (TNS -2,069.3
+ps); its detailed routing had not finished at this landing, and its clock
+skew over both levels reads 111.0 ps on the global-route estimate, over
+the 100 ps limit. Every figure below names the run that made it.
 
 ## Targets and results
 
@@ -79,9 +84,14 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   slice-eco`) reached -94.7 ps (SLVT swaps to 19.05% of the top's cells,
   slew and setup repair without buffer removal, which crashes on extracted
   parasitics); its detailed routing with the untouched wires kept did not
-  converge (9,543 violations after four passes) and was stopped. The stage
-  now routes every net again from its guides, which has not run yet. On
-  these figures the pointer paths need RTL work as well as layout work.
+  converge (9,543 violations after four passes) and was stopped. In its
+  new form, every net routed again from its guides, its routing stopped on
+  one marker after 25 passes (the route stage's marker repair is not in it
+  yet), and a scratch extraction of that database read -125.7 ps: the
+  repair's gain on the old extraction did not survive the new routing,
+  while the slew repair did (22 pins over the limit at SS against 949).
+  The RTL's grant paths were then restructured (run 7, above); whether
+  the routed seventh run meets is open.
 - A whole run from an empty build folder does not fit in one working
   session on the slower machines: on the sixth run's, the slice's
   placement took 17 minutes, its clock tree 86, global route 56 and detailed
@@ -106,8 +116,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   and was not adopted (runs/sbuf_bank_route.rst).
 - The slice's static IR drop fails in run 6 (2.97% on VDD, 2.47% on VSS,
   against 2%), worst inside the banks' outlines, where the drop analysis
-  puts each bank's 61.82 mW; the fourth run passed, and the grid has not
-  changed since. The grid over the banks is to be strengthened.
+  puts each bank's 61.82 mW. The same layout with the grid rebuilt (M7 every
+  5.4 um, M8 and M9 every 4.8 um for each net) read 1.72% and 1.41% in the
+  sign-off check's own drop script; the grid stage now builds that grid
+  (run 7), whose DRC and sign-off have not run yet.
 - Flat timing on the fourth run's clock-tree database found shift-mode hold
   51.3 ps short from `rst_n` to the core reset synchronizer, which the flow's
   functional SDC left unrepaired. Hold repair covers both reset pins from
@@ -119,12 +131,14 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   is not changed to catch a mutant, so they stay listed in `signoff/pending`.
 - The bank's hold slack is +2.7 ps at its SRAM inputs on its own; flat
   timing with run P's banks read +3.5 ps there on estimated slice wires.
-- The RTL is not frozen. The slice is routed on its last change (commit
-  6a07fd6, a kept reset register for each bank), but misses setup by
-  128.6 ps on the queue manager's pointers, and the repair after routing
-  reached -94.7 ps on them: the grant-to-pointer update needs RTL work
-  (a registered grant, or the pointer update moved a cycle later) before
-  freeze.
+- The RTL is not frozen. Commit e39895b captures the next-pointer
+  fields beside the scheduler, registers the allocator's bank choice and
+  gives the queues a one-hot grant, every cycle unchanged; the seventh run
+  on it has not been routed to the end. If its routed layout still misses
+  on the queue manager's paths, the architecture's spare read cycle (a
+  grant register ahead of the row launch) would take the allocator off the
+  grant's path; the ingress header's path through the framing into the
+  queues (319.8 ps wire-free, the worst after the grant's) would remain.
 
 ## Using it
 
