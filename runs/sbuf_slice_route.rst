@@ -1077,10 +1077,10 @@ estimates):
    * - stage
      - sixth run
      - seventh run
-   * - placement (seconds; setup after repair)
-     - 1,211; -16.3 ps (TNS -292.1 ps)
-     - 1,657 beside other runs; +1.1 ps (TNS 0)
-   * - clock tree (seconds; setup, TNS after repair)
+   * - placement (seconds to the end of its setup repair; setup then)
+     - 976; -16.3 ps (TNS -292.1 ps)
+     - 1,604, beside other runs; +1.1 ps (TNS 0)
+   * - clock tree (seconds; setup, TNS after its hold repair)
      - 5,181; -50.7 ps, -12,713.5 ps
      - 2,298; -7.6 ps, -109.5 ps (300 hold buffers)
    * - global route (seconds; at the end of the stage)
