@@ -551,6 +551,15 @@ The run records give the paths and the reasons.
      - 0
      - not routed
      - 188,114, macros included
+   * - slice route 7, fourteen threads
+     - slice
+     - detailed routing, stopped after its marker repair (9,198 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 router markers, M3 shorts to VDD in the top column
+     - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -619,5 +628,5 @@ rerouting. The RTL's grant paths were restructured without a change of
 cycle, the grid over the banks was made denser after trials on the sixth
 run's layout (1.72% and 1.41% against 2.97% and 2.47%), and the seventh
 run reached the end of global route at -22.2 ps (TNS -511.8 ps) in a build
-folder of its own; its detailed routing had not finished at the landing
-(:doc:`sbuf_slice_route`).
+folder of its own; its detailed routing stopped on two M3 shorts to VDD
+that its marker repair did not clear (:doc:`sbuf_slice_route`).

@@ -1103,8 +1103,14 @@ miss the 100 ps skew limit; it is not yet mended.
 
 Detailed routing (fourteen threads, started while the sixth run's repair
 stage still routed) went 27,666, 7,913, 7,823, 1,679, 580 ... 3, 2 and 2
-violations over its 25 passes, and its marker repair was running at this
-landing; no routed database of the seventh run exists yet.
+violations over its 25 passes. Two markers stayed, both shorts on M3
+between a signal net and VDD in the top column beside the central channel
+(``net9140`` at (22.047, 156.043) and ``_22909_`` at (22.047, 156.583)).
+The stage's marker repair routed both nets again with a blockage on each
+box, and the same two markers came back; the stage stopped after 9,198 s
+and wrote only ``5_2_route_unclean.odb``. Why the router keeps these two
+shorts against VDD (the M2-to-M5 via stacks there are unchanged by the new
+grid) has not been read. No routed database of the seventh run exists.
 
 Sixth run: repair stage with every net routed again
 ---------------------------------------------------

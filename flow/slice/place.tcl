@@ -285,7 +285,8 @@ stitch 9 [snake $ring_flops]
 # (GPL-0998), which leaves some overflow: in the seventh run a flip-flop
 # stayed over a bank, further from a row than the legaliser's default
 # window of 500 sites and 100 rows (DPL-0036). The window is given in
-# microns: 1500 by 300 takes in the whole die, and the legaliser still
+# microns: 1500 by 300 spans the die's width and nearly its height (311
+# um), and the legaliser still
 # puts each cell on the nearest free site (seventh run: no failure, the
 # report reads +/- 27777 sites and 1111 rows).
 set legal_window {1500 300}

@@ -37,7 +37,8 @@ recorded yet (runs/sbuf_slice_route.rst). A seventh run, on RTL whose
 grant paths were restructured without a change of cycle (commit e39895b)
 and on a denser grid over the banks, reached the end of global route at
 -22.2 ps (TNS -511.8 ps) against the sixth run's -31.5 ps (TNS -2,069.3
-ps); its detailed routing had not finished at this landing, and its clock
+ps); its detailed routing stopped on two M3 shorts to VDD that the
+route stage's marker repair did not clear, and its clock
 skew over both levels reads 111.0 ps on the global-route estimate, over
 the 100 ps limit. Every figure below names the run that made it.
 
@@ -134,7 +135,7 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 - The RTL is not frozen. Commit e39895b captures the next-pointer
   fields beside the scheduler, registers the allocator's bank choice and
   gives the queues a one-hot grant, every cycle unchanged; the seventh run
-  on it has not been routed to the end. If its routed layout still misses
+  on it stopped in detailed routing on two markers. If its routed layout still misses
   on the queue manager's paths, the architecture's spare read cycle (a
   grant register ahead of the row launch) would take the allocator off the
   grant's path; the ingress header's path through the framing into the
