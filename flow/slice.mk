@@ -35,7 +35,7 @@ define slice_stage
 endef
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-image \
-	slice-cts slice-global-route slice-route slice-eco slice-final slice-route-image \
+	slice-cts slice-global-route slice-route slice-eco slice-swap slice-final slice-route-image \
 	slice-bumps signoff-slice signoff-slice-early ci-slice-early clean-slice
 
 # synthesis of the top alone
@@ -103,7 +103,7 @@ slice-cts: $(SLICE)/4_cts.odb
 
 # global route, with repair on its estimate
 $(SLICE)/global_route.hash: $(SLICE)/cts.hash FORCE
-	$(call stamp,$(SLICE)/cts.hash flow/slice/setup.tcl flow/slice/clock.tcl flow/slice/global_route.tcl,)
+	$(call stamp,$(SLICE)/cts.hash flow/slice/setup.tcl flow/slice/clock.tcl flow/slice/slvt.tcl flow/slice/global_route.tcl,)
 
 $(SLICE)/5_1_global_route.odb: $(SLICE)/global_route.hash | $(SLICE)/4_cts.odb
 	$(call slice_stage,global_route)
@@ -128,13 +128,23 @@ slice-route: $(SLICE)/5_2_route.odb
 # router's patches from the database in memory; the repair reads the
 # routed database afresh beside it and routes the nets it changed.
 $(SLICE)/eco.hash: $(SLICE)/route.hash FORCE
-	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/eco.tcl,)
+	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/slvt.tcl flow/slice/eco.tcl,)
 
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.odb
 	$(call slice_stage,eco_extract)
 	$(call slice_stage,eco,$(SLICE_ROUTE_THREADS))
 
 slice-eco: $(SLICE)/5_3_eco.odb
+
+# flavour swaps alone on the extracted layout, every wire kept
+$(SLICE)/swap.hash: $(SLICE)/route.hash FORCE
+	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/slvt.tcl flow/slice/swap.tcl,)
+
+$(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.odb
+	$(call slice_stage,eco_extract)
+	$(call slice_stage,swap)
+
+slice-swap: $(SLICE)/5_3_swap.odb
 
 # fill, final database, netlist and parasitics
 # The final stage reads the repair stage's database. With
@@ -144,9 +154,10 @@ slice-eco: $(SLICE)/5_3_eco.odb
 SLICE_FINAL_FROM := eco
 SLICE_FINAL_DB_eco := 5_3_eco
 SLICE_FINAL_DB_route := 5_2_route
+SLICE_FINAL_DB_swap := 5_3_swap
 export SLICE_FINAL_DB := $(SLICE_FINAL_DB_$(SLICE_FINAL_FROM))
 ifeq ($(SLICE_FINAL_DB),)
-$(error SLICE_FINAL_FROM is eco or route, not '$(SLICE_FINAL_FROM)')
+$(error SLICE_FINAL_FROM is eco, swap or route, not '$(SLICE_FINAL_FROM)')
 endif
 
 $(SLICE)/final.hash: $(SLICE)/$(SLICE_FINAL_FROM).hash FORCE

@@ -33,61 +33,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SLVT on the failing paths
-# Each cell on a path with less than the margin moves to SLVT first, which
-# keeps its footprint and its wires, so the extracted values still hold.
-# Worst paths come first, registers, clock gates and cells with less than
-# 15 ps of hold keep their flavour, and the swaps stop where SLVT would pass
-# 25% of the counted cells, three points under the specification's 28%.
+source flow/slice/slvt.tcl
 set setup_margin 5
-set counted 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
-      || [string match ENDCAP* [$master getType]]} continue
-  incr counted
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-}
-set slvt_cap [expr {int(0.25 * $counted)}]
-set db [ord::get_db]
-set swapped 0
-set full 0
-# The paths' pins and their hold slack are read first, since a swap leaves
-# the found paths stale and each later timing query would update them.
-set path_pins {}
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $setup_margin -sort_by_slack] {
-  lappend path_pins [lmap pin [[$end path] pins] {
-    if {[$pin is_top_level_port]} continue
-    get_full_name $pin
-  }]
-}
-set path_pins [lmap names $path_pins {
-  lmap name $names {
-    set pin [get_pins $name]
-    list [sta::sta_to_db_pin $pin] [get_property $pin slack_min]
-  }
-}]
-foreach pins $path_pins {
-  foreach entry $pins {
-    lassign $entry iterm hold
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} fast]} continue
-    if {$hold < 15} continue
-    set faster [$db findMaster $fast]
-    if {$faster eq "NULL"} continue
-    if {$slvt >= $slvt_cap} { set full 1; break }
-    $inst swapMaster $faster
-    incr slvt
-    incr swapped
-  }
-  if {$full} break
-}
-puts [format "cells moved to SLVT: %d, SLVT %.2f%% of %d cells%s" $swapped \
-  [expr {100.0 * $slvt / $counted}] $counted [expr {$full ? ", at the cap" : ""}]]
+slvt_swaps $setup_margin 0
 write_timing_report 5_3_eco_slvt
 elapsed "SLVT swaps" 1
 

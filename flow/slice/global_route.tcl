@@ -19,8 +19,8 @@ set_slice_routing_layers
 # not detours, made the estimate optimistic on long nets: 30 to 100 um
 # nets read 0.214 fF/um extracted against 0.170 estimated, and slice run
 # 6's worst path lost 81 ps from the estimate to the extracted layout.
-# Resistance keeps the platform's values,
-# restated here, since set_layer_rc without -resistance sets it to zero.
+# Resistance keeps the platform's values, restated here, since
+# set_layer_rc without -resistance sets it to zero.
 proc calibrate_layer_capacitance {} {
   foreach {layer resistance capacitance} {
     M2 4.62311E-02 0.147  M3 3.63251E-02 0.166  M4 2.03083E-02 0.193
@@ -63,7 +63,41 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_1_congestion_repair.rpt
-elapsed "incremental global route"
+estimate_parasitics -global_routing
+elapsed "incremental global route" 1
+
+# SLVT on the paths left failing
+# The repair above leaves many buffers and every register of the failing
+# paths in the first flavours. A change of flavour moves no cell and no
+# wire, so it survives routing as it is.
+source flow/slice/slvt.tcl
+for {set round 1} {$round <= 4} {incr round} {
+  set swapped [slvt_swaps 5 1]
+  elapsed "SLVT round $round" 1
+  if {$swapped == 0} break
+}
+
+# A swap through the database leaves the swapped cells' nets marked, which
+# stops the next repair (EST-0104) and which only an estimate from the
+# placement clears, so that estimate comes first.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# second round
+# In slice run 8 the legalisation and the incremental global route after
+# the repairs cost 25 ps of setup (-11.1 ps after repair, -35.7 ps at the
+# stage's end) and 12 ps of hold, which the routed layout kept (-52.7 ps).
+# The repairs therefore run once more on the rerouted estimate, and their
+# few changes are legalised and routed again in the same way.
+repair_timing -setup -repair_tns 10 -max_passes 5
+elapsed "second setup repair" 1
+repair_hold
+elapsed "second hold repair" 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build/reports/5_1_congestion_repair2.rpt
+elapsed "second incremental global route"
 check_legal
 connect_supplies
 estimate_parasitics -global_routing
