@@ -147,4 +147,18 @@ module sbuf_unicast_queue
     end
   end
 
+  // Assertions are held off until the reset has been low at a clock edge,
+  // as in the scheduler. Synthesis removes them.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // appends and reads alternate, so a list in turn that is empty leaves the
+  // other one empty too, as an underrun stomp needs
+  turn_list_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    valid[read_turn] || pending[read_turn] || !(valid[!read_turn] || pending[!read_turn]));
+
 endmodule
