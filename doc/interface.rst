@@ -200,8 +200,8 @@ go out. A cell whose header parity bit is wrong is dropped. A cell whose data
 parity is wrong is stored, reads back uncorrectable and leaves as a stomp.
 Dropped cells never reach the egress and are counted in ``DROPS``.
 
-A cell on the pins in cycle P can be granted from cycle P+2, so it reaches the
-egress pins in cycle P+10 at the earliest.
+A cell on the pins in cycle P can be granted from cycle P+3, so it reaches the
+egress pins in cycle P+11 at the earliest.
 
 ``ing_ready`` is low from a core reset until every bank has filled its free
 list. While it is low the slice takes no cell and sends no credit, and a cell

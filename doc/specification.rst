@@ -169,15 +169,19 @@ Cycles are counted from the cycle in which a cell is on the ``ing_*`` pins
      - ingress register holds the cell; parity check, header decode, framing,
        bank choice and queue append
    * - P+2
-     - row launch register; the cell can be granted from this cycle
+     - row launch register; the cell is in its queue, and the port requests
+       formed in this cycle see it
    * - P+3
-     - bank capture register, ECC encode, macro write at the end of the cycle
+     - bank capture register, ECC encode, macro write at the end of the
+       cycle; the cell can be granted from this cycle
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - read granted in cycle G
+   * - G-1
+     - each port's request, formed from its candidate's head and registered
    * - G
      - port and queue choice, head pointer of the list in turn
    * - G+1
@@ -212,8 +216,8 @@ cycle P is captured at the top, and enters the allocator cache, in cycle P+6.
 Next-pointer and free-index responses use their own westbound fields, so their
 latency differs from the cell read without collisions.
 
-A cell is readable in cycle P+2. Its read is launched no earlier than P+3, one
-cycle after its write, and reaches the macro after the write.
+A cell can be granted in cycle P+3. Its read is launched no earlier than P+4,
+two cycles after its write, and reaches the macro after the write.
 
 Rows and buses
 --------------
@@ -450,6 +454,16 @@ A deficit may go negative, and the candidate then waits for later rounds.
 Among the ports that hold an egress credit and have something to send, one is
 granted each cycle, in round robin. The slice grants at most one cell or stomp
 transfer per cycle.
+
+Each port's request is formed a cycle ahead, from its candidate's head and
+the sign of its deficit, and registered. In the grant cycle it is combined
+with the port's credit, its underrun timer and a next-pointer response
+landing in that cycle. A port is not granted in the cycle after its own grant
+or pointer move, so its registered request already reflects them, and other
+changes between the two cycles only add to what it may send. A cell that
+reaches an empty list is therefore granted two cycles after its append at the
+earliest, and a port whose list is empty does not stomp in the cycle after a
+cell for its queue was in the ingress register.
 
 Each port has an underrun timer. It counts the cycles in which the port is in
 a unicast packet, holds a credit, and the packet's next cell has not been

@@ -318,6 +318,10 @@ module sbuf_queue_manager #(
   assign arrival_last = compare_valid & (arrival_pointer == compare_pointer);
 
   // scheduler
+  logic [PORTS*CLASSES-1:0] ingress_queue;
+
+  assign ingress_queue = cell_queue[PORTS*CLASSES-1:0] & {(PORTS*CLASSES){in_valid}};
+
   sbuf_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -340,6 +344,7 @@ module sbuf_queue_manager #(
     .arrival_start   (arrival_start),
     .arrival_eop     (arrival_eop),
     .arrival_last    (arrival_last),
+    .ingress_queue   (ingress_queue),
     .port_credit     (port_credit),
     .quantum         (quantum),
     .underrun_limit  (underrun_limit),

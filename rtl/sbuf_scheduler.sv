@@ -30,6 +30,9 @@ module sbuf_scheduler
   input  logic                                        arrival_eop,
   input  logic                                        arrival_last,
 
+  // unicast queue q takes or drops the cell in the ingress register
+  input  logic [PORTS*CLASSES-1:0]                    ingress_queue,
+
   input  logic [PORTS-1:0]                            port_credit,
   input  logic [31:0]                                 quantum,
   input  logic [15:0]                                 underrun_limit,
@@ -144,7 +147,63 @@ module sbuf_scheduler
 
   assign view_arriving = arriving;
 
-  // port requests
+  // Each port's view is registered for the next cycle's request. Other than
+  // by the port's own grant or move, after which it rests, its head only
+  // fills, so the registered view still holds, with two exceptions. A cell
+  // for the candidate's queue in the ingress register may fill an empty list
+  // or end its open packet, so it withholds the stomp of an empty list. A
+  // resting port's arrival match was formed for its old candidate or turn,
+  // so it is left out and that response waits a cycle.
+  logic [PORTS-1:0]                   landing;
+  logic [PORTS-1:0]                   ingress_hit;
+  logic [PORTS-1:0]                   early_cell;
+  logic [PORTS-1:0]                   early_start;
+  logic [PORTS-1:0]                   early_empty;
+  logic [PORTS-1:0]                   early_open;
+  logic [PORTS-1:0]                   early_ready;
+  logic [PORTS-1:0]                   early_wait;
+  logic [PORTS-1:0]                   early_positive;
+  logic [PORTS-1:0]                   early_eop;
+  logic [PORTS-1:0]                   early_turn;
+  logic [PORTS-1:0][POINTER_BITS-1:0] early_pointer;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      landing[p] = view_arriving[p] & ~hold[p];
+      ingress_hit[p] = |(ingress_queue[4*p +: 4] & candidate[8*p +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_cell <= '0;
+      early_start <= '0;
+      early_empty <= '0;
+      early_ready <= '0;
+      early_wait <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        early_cell[p] <= (view_valid[p] & ~view_start[p]) | (landing[p] & ~arrival_start);
+        early_start[p] <= (view_valid[p] & view_start[p]) | (landing[p] & arrival_start);
+        early_empty[p] <= ~view_valid[p] & ~view_pending[p] & ~ingress_hit[p];
+        early_ready[p] <= view_ready[p] | (landing[p] & view_wait[p] & arrival_start);
+        early_wait[p] <= view_wait[p] & ~landing[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      early_open[p] <= view_open[p];
+      early_eop[p] <= landing[p] ? arrival_eop : view_eop[p];
+      early_turn[p] <= view_turn[p];
+      early_pointer[p] <= landing[p] ? arrival_pointer : view_pointer[p];
+    end
+  end
+
+  // Port requests, from the early view and the response landing in this
+  // cycle. The last bit stays live, since an append may link behind the
+  // head in any cycle.
   logic [PORTS-1:0]                   cell_available;
   logic [PORTS-1:0]                   next_is_start;
   logic [PORTS-1:0]                   list_empty;
@@ -157,22 +216,22 @@ module sbuf_scheduler
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      cell_available[p] = (view_valid[p] & ~view_start[p]) | (view_arriving[p] & ~arrival_start);
-      next_is_start[p] = (view_valid[p] & view_start[p]) | (view_arriving[p] & arrival_start);
+      cell_available[p] = early_cell[p] | (view_arriving[p] & ~arrival_start);
+      next_is_start[p] = early_start[p] | (view_arriving[p] & arrival_start);
       list_empty[p] = ~view_valid[p] & ~view_pending[p];
 
       if (busy[p]) begin
-        request[p] = cell_available[p] | next_is_start[p] | (list_empty[p] & (~view_open[p] | expired[p]));
+        request[p] = cell_available[p] | next_is_start[p] | (early_empty[p] & (~early_open[p] | expired[p]));
       end else begin
-        request[p] = view_positive[p] & (view_ready[p] | (view_wait[p] & view_arriving[p] & arrival_start));
+        request[p] = early_positive[p] & (early_ready[p] | (early_wait[p] & view_arriving[p] & arrival_start));
       end
       request[p] = request[p] & port_credit[p] & ~hold[p];
 
       stomp_choice[p] = busy[p] & ~cell_available[p];
-      underrun_choice[p] = list_empty[p] & view_open[p];
-      end_choice[p] = view_arriving[p] ? arrival_eop : view_eop[p];
+      underrun_choice[p] = early_empty[p] & early_open[p];
+      end_choice[p] = view_arriving[p] ? arrival_eop : early_eop[p];
       last_choice[p] = view_arriving[p] ? arrival_last : view_last[p];
-      pointer_choice[p] = view_arriving[p] ? arrival_pointer : view_pointer[p];
+      pointer_choice[p] = view_arriving[p] ? arrival_pointer : early_pointer[p];
     end
   end
 
@@ -210,7 +269,7 @@ module sbuf_scheduler
       if (select[p]) begin
         gr_port = gr_port | 2'(p);
         gr_source = gr_source | {2'(p), view_index[p]};
-        gr_list = gr_list | view_turn[p];
+        gr_list = gr_list | early_turn[p];
         gr_end = gr_end | end_choice[p] | stomp_choice[p];
         gr_next = gr_next | (~last_choice[p] & ~stomp_choice[p]);
       end
@@ -545,6 +604,19 @@ module sbuf_scheduler
     end
   end
 
+  // The sign of the candidate's deficit in the next cycle. A charge or
+  // quantum landing in this cycle is taken from the port's adder; a refund
+  // only adds, and is seen a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_positive <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        early_positive[p] <= (|port_target[8*p +: 8]) ? port_positive[p] : view_positive[p];
+      end
+    end
+  end
+
   // Assertions are held off until the reset has been low at a clock edge,
   // as in the allocator. Synthesis removes them.
   logic reset_seen = 1'b0;
@@ -562,6 +634,34 @@ module sbuf_scheduler
   for (genvar s = 0; s < SOURCES; s++) begin : g_check_source
     hit_decoded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gr_hit[s] == (gr_valid && gr_source == 5'(s)));
     finish_decoded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gr_finish[s] == ((gr_valid || gr_stomp) && gr_end && gr_source == 5'(s)));
+  end
+
+  // the early request is one that the live view also makes, with the same
+  // stomp and underrun, and a cell grant takes the live head
+  logic [PORTS-1:0] live_available;
+  logic [PORTS-1:0] live_request;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      live_available[p] = (view_valid[p] & ~view_start[p]) | (view_arriving[p] & ~arrival_start);
+      if (busy[p]) begin
+        live_request[p] = view_valid[p] | view_arriving[p] | (list_empty[p] & (~view_open[p] | expired[p]));
+      end else begin
+        live_request[p] = view_positive[p] & (view_ready[p] | (view_wait[p] & view_arriving[p] & arrival_start));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_check_early
+    request_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request[p] || live_request[p]);
+    stomp_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !request[p] || stomp_choice[p] == (busy[p] && !live_available[p]));
+    underrun_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(request[p] && stomp_choice[p]) || underrun_choice[p] == (list_empty[p] && view_open[p]));
+    head_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(request[p] && !stomp_choice[p]) || ((view_valid[p] || view_arriving[p]) && early_turn[p] == view_turn[p]
+      && end_choice[p] == (view_arriving[p] ? arrival_eop : view_eop[p])
+      && pointer_choice[p] == (view_arriving[p] ? arrival_pointer : view_pointer[p])));
   end
 
 endmodule
