@@ -293,6 +293,25 @@ Changes made after the review, each with the run that called for it.
        puts it beside the bank's pins and the long path ends at a register
        of the top. ``core_up`` then leaves the core from its own register.
      - every testbench run, and the slice's third run from synthesis
+   * - L6
+     - On the slice's seventh and eighth routed layouts setup misses by
+       78.1 ps and 52.7 ps at SS, and over 1,000 of the failing endpoints are
+       reached from the scheduler's candidate registers. Their paths pass
+       the 8:1 candidate views, each port's request, the port round robin
+       and the grant into the queue pointers, the allocator and the row
+       launch in one cycle, about 26 cells.
+     - serious
+     - Each port's request, stomp, end bit, list turn and head pointer are
+       registered a cycle ahead from its candidate's view. A port rests in
+       the cycle after its own grant or pointer move, so the registered view
+       already holds its updates, and otherwise its head only fills. A cell
+       for the candidate's queue in the ingress register withholds the
+       stomp of an empty list, and a response landing in a resting cycle
+       waits a cycle. The last bit stays live. Assertions compare every
+       registered request with the live view.
+     - every testbench run, with the figures unchanged but the random run's
+       stomp count; placement of the slice (endpoints within 20 ps of
+       failing fell from 580 to 216). It has not been routed.
 
 Budget notes
 ------------

@@ -587,6 +587,60 @@ The run records give the paths and the reasons.
      - 0
      - 0 router markers after 17 passes
      - 188,200, macros included (final stage report)
+   * - bank rebuild at 6a4943e, four threads (detailed routing on fourteen)
+     - bank
+     - whole flow from synthesis to views on an empty build folder (about 50 minutes)
+     - +2.58 (sign-off)
+     - 0
+     - +2.73 (sign-off)
+     - 0
+     - 0 router markers
+     - not read
+   * - slice place 9, RTL and grid of 6a4943e (grid halo, M8 and M9 spacing of cf19d38)
+     - slice
+     - detailed placement, repaired (830 s)
+     - +1.1
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - not read
+   * - slice clock tree 9
+     - slice
+     - clock tree, repaired (1,442 s)
+     - -8.1
+     - -88.6
+     - +8.1
+     - not routed
+     - not routed
+     - not read
+   * - slice global route 9, SLVT rounds and a second repair round (commit 33049fa), :doc:`sbuf_slice_route`
+     - slice
+     - global route, repaired (2,303 s)
+     - -3.8
+     - -6.4
+     - +9.9
+     - 0
+     - not routed
+     - not read
+   * - slice route 9, fourteen threads
+     - slice
+     - detailed routing, stopped after its marker repair (6,008 s)
+     - -34.9 (scratch extraction)
+     - -3,405.9
+     - +3.7
+     - 0
+     - 2 router markers, M3 shorts of one net to a VDD via pad in the top column
+     - not read
+   * - slice final 9, swap and final stages by hand on the unclean routed database (scratch folder)
+     - slice
+     - SLVT swaps and final, extracted (swap 128 s, final 158 s)
+     - -20.4
+     - -618.4
+     - +3.7
+     - 0
+     - the same 2 markers
+     - 188,203, macros included (final stage report)
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final

@@ -8,44 +8,41 @@ scheduler. The top level is `sbuf_slice`. The bank partition `sbuf_bank` holds
 256 cells in five 256x128 SRAM macros and two 64x64 register files, and is
 hardened once and placed eight times.
 
-![routed slice, run 8's final layout](runs/sbuf_slice_route.png)
+![routed slice, run 9's layout with its two router markers (final stage made by hand)](runs/sbuf_slice_route.png)
 
-The design is not signed off. The bank is routed to GDS (run P) and its
-whole `signoff run` passes every check but the mutants, which stay open
-(`SIGNOFF OPEN sbuf_bank: 26 passed; open: mutants`): setup +2.6 ps and hold
-+2.7 ps at sign-off, DRC, LVS, routing and IR drop clean; its figures are
-recorded in `runs/signoff.csv`, written by `signoff run --record`. The
-latest rebuild of the bank from synthesis, whose views the slice now reads
-from `views/sbuf_bank`, gave `SIGNOFF OPEN sbuf_bank: 28 passed; open:
-mutants`, `rebuilt` among the passes, setup +2.603 ps and hold +2.628 ps
-(runs/runs.rst). The slice's latest whole sign-off is of its seventh run (RTL
-of commit e39895b, whose grant paths were restructured without a change of
-cycle, and a denser grid over the banks). Its setup misses by 78.1 ps at
-SS on the extracted layout (the sixth run's by 128.6 ps), on paths from the
-scheduler's candidates through the grant into the queue pointers and from
-the returned cell header into the scheduler's deficits; the clock tree
-meets 600 ps and 100 ps over both levels (540.1 ps and 91.5 ps at SS,
-`make own-clock-tree`); the drop on VDD is 1.72%, but one VSS rail of the
-central channel is fed only at its ends and drops 5.09%. Its whole
-`signoff run` ended `SIGNOFF FAIL sbuf_slice (not signed off): 24 passed;
-failed: levels, record; open: rtl, ir, slack, electrical`, with DRC, LVS,
-routing, equivalence and the gate-level runs passing; it wrote the slice's
-first row of `runs/signoff.csv`, and its lines are recorded in
-runs/sbuf_slice_route.rst. An eighth run, on the same clock-tree database,
-estimates the global routes with wire capacitance fitted to the extracted
-layout, so that repair before routing sees the long nets as the
-extraction does; it routed with no marker, and its layout misses setup
-by 52.7 ps at SS (TNS -18,263.1 ps, 1,037 endpoints) with 125 pins over
-the slew limit at SS (`signoff run --only slack,electrical,ir`; no whole
-sign-off of it has been run). The grid stage has been mended since the
-seventh run (the channel rail's vias, M8 and M9 spacing) and has not been
-routed. Every figure below names the run that made it.
+The design is not signed off. The bank is routed to GDS and its whole
+`signoff run` passes every check but the mutants, which stay open: rebuilt
+from synthesis on an empty build folder at commit 6a4943e, it gave
+`SIGNOFF OPEN sbuf_bank (not signed off): 27 passed; open: mutants`, setup
++2.581 ps and hold +2.731 ps, the figures of run P in `runs/signoff.csv`.
+That rebuild's timing views differed from the committed ones (pin
+capacitances up to 40%), so `views/sbuf_bank` now holds its views.
+
+The slice's latest whole sign-off is of its seventh run (RTL of commit
+e39895b): `SIGNOFF FAIL sbuf_slice (not signed off): 24 passed; failed:
+levels, record; open: rtl, ir, slack, electrical`, with setup -78.1 ps at SS,
+DRC, LVS, routing, equivalence and the gate-level runs passing
+(runs/sbuf_slice_route.rst). Its eighth run, with wire capacitance fitted
+to the extracted layout at global route, missed setup by 52.7 ps. The
+ninth run, on the mended grid, swaps the cells of the failing paths to
+SLVT at global route and repairs once more there, which left -3.8 ps on
+the estimate; its detailed routing kept two 3 nm M3 shorts of one net
+with a VDD via pad, so the route stage stopped. Read by hand on that
+database, the extracted layout misses setup by 34.9 ps, and by 20.4 ps
+(TNS -618.4 ps) after the new swap stage after routing, with hold +3.7 ps
+and 99.2 ps of skew over both levels; no sign-off has been run on it.
+
+The scheduler now forms each port's request a cycle ahead (finding L6 of
+`doc/design_review.rst`), so that the grant no longer passes the candidate
+multiplexers. It passes every bench run and halves the slice's
+near-critical endpoints at placement, but has not been routed. Every
+figure below names the run that made it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -52.7 ps, hold +6.0 ps (slice run 8, `signoff run --only slack` and final stage report); run 7's whole `signoff run` -78.1 ps and +4.6 ps, flat timing across both levels -78.1 ps and +3.3 ps | bank `signoff run` on run P; slice runs 7 and 8, runs/sbuf_slice_route.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -20.4 ps, hold +3.7 ps (slice run 9 with two router markers, swap and final stages by hand, not signed off); -52.7 ps and +6.0 ps (slice run 8, `signoff run --only slack`); run 7's whole `signoff run` -78.1 ps and +4.6 ps, flat timing across both levels -78.1 ps and +3.3 ps | bank `signoff run` on the rebuild at 6a4943e; slice runs 7 to 9, runs/sbuf_slice_route.rst |
 | sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
 | single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
 | read latency, grant to egress | 9 cycles | 8, also on the bank's gate-level netlists | bench `+test=workload`, bank gatesim |
@@ -56,11 +53,11 @@ routed. Every figure below names the run that made it.
 | bank utilization | 48% at floorplan | 49.9% placed (run 6), 52% routed (run P, flow report) | runs/sbuf_bank_place.rst, runs/sbuf_bank_eco.rst |
 | channels between partitions | 10 um | 4.99 to 9.89 um between banks and rows | `make own-floorplan-figures` on the placed slice |
 | SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.87% of 46,790 cells routed (run 7) | `make check-vt-bank`, `make check-vt-slice` |
-| clock insertion delay, both levels | 600 ps | 540.1 ps at SS on slice run 7's extracted layout with the committed bank views' build | `make own-clock-tree`, runs/sbuf_slice_route.rst |
-| clock skew, both levels | 100 ps | 91.5 ps at SS on the same layout, of which each bank's own spread is 87.5 to 87.6 ps | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
-| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice runs 7 and 8 (one grid): VDD 1.72% passes, VSS 5.09% and 5.08% fail on one channel rail fed only at its ends (grid mended for the next run, not yet routed) | `signoff run` on each |
+| clock insertion delay, both levels | 600 ps | 540.1 ps at SS on slice run 7's extracted layout with the committed bank views' build (own check); 543.1 ps on slice run 9's (final stage report) | `make own-clock-tree`, runs/sbuf_slice_route.rst |
+| clock skew, both levels | 100 ps | 91.5 ps at SS on the same layout, of which each bank's own spread is 87.5 to 87.6 ps (own check); 99.2 ps on slice run 9's (final stage report) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
+| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice runs 7 and 8 (one grid): VDD 1.72% passes, VSS 5.09% and 5.08% fail on one channel rail fed only at its ends (grid mended and routed in run 9, whose drop has not been read) | `signoff run` on each |
 | DRC, LVS | clean | bank clean (run P); slice passes (run 7; DRC on the 436 of 2,176 windows that the check draws, with 19 rules that stock blocks break too not judged, among them M8.S.8 and M9.S.8, which run 7's grid broke 408 times and the grid stage now keeps) | `signoff run` on each |
-| mutants caught | 26 of 30, 14 of 20 control | slice 30/30 and 17/20 (CI on 569f5b1); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
+| mutants caught | 26 of 30, 14 of 20 control | slice 29/30 and 17/20 (CI on a8189f4; the new survivor is `view_pending` stuck at 1 in the scheduler's list-empty term, which now feeds only the underrun timer); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
 | coverage | 90% lines and branches | passes on the slice (bank modules included) | `signoff run --only coverage`, in CI |
 | cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,790 top cells as routed (slice run 7), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
 
@@ -72,26 +69,30 @@ first synthesis.
 
 Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 
-- The slice's setup misses by 78.1 ps on its seventh run's extracted
-  layout (TNS -51,841.4 ps, 1,426 endpoints). 1,185 of the endpoints are
-  the queue manager's pointers, tails and framing, the allocator and the
-  row launch registers, reached from the scheduler's candidates through
-  the grant (worst -76.1 ps); their paths run up and down the top column,
-  over which the scheduler's and the queues' logic is spread. 228 are the
-  scheduler's deficits, reached from the row capture's returned header
-  (worst -78.1 ps), whose flip-flop drives a long net at a 272 ps slew.
-  The global-route estimate read the layout 74 ps better before repair
-  with the platform's wire capacitance, so repair before routing missed
-  these nets; the global-route stage now uses capacitance fitted to the
-  extracted layout: in the eighth run, on the same clock-tree database,
-  -63.3 ps before repair and -35.7 ps at the end of the stage, and -52.7 ps
-  (TNS -18,263.1 ps) on the routed layout, where the returned header's
-  paths no longer lead. There is no repair stage after routing that keeps its gains:
-  the sixth run's repair (-94.7 ps) lost them when every net was routed
-  again, and with the untouched wires kept its routing did not converge.
-  The next steps in the RTL would be a register on the returned header
-  ahead of the deficit update (the refund then lands a cycle later than
-  the specification's G+7) and a shorter candidate-to-pointer path.
+- The slice's setup still misses. On the seventh run's extracted layout it
+  missed by 78.1 ps (1,426 endpoints), mostly on paths from the scheduler's
+  candidates through the grant into the queue pointers, the allocator and
+  the row launch, which run up and down the top column. Fitted wire
+  capacitance at global route (eighth run, -52.7 ps), SLVT swaps and a
+  second repair round there, and SLVT swaps after routing with every wire
+  kept (ninth run, -20.4 ps, TNS -618.4 ps, read by hand on a database with
+  two router markers) have closed most of it. The registered port
+  requests (L6) shorten the grant paths themselves and have not been
+  routed. The fuller repair stage after routing (`make slice-eco`) has
+  never finished a run: the sixth run's repair lost its gains when every
+  net was routed again.
+- The ninth run's route stage stopped on two 3 nm M3 shorts between one
+  net and the edge of a VDD via stack's M3 pad in the top column, which
+  the router's repair with a blockage on each marker's box did not clear
+  (the seventh run met the same kind). No `5_2_route.odb` was written, so
+  no final database of the ninth run exists in the build folder and none
+  has been signed off.
+- Slice run 9's skew over both levels is 99.2 ps at SS in its final stage
+  report, 0.8 ps inside the limit.
+- The scheduler's registered requests leave one new mutant survivor
+  (`view_pending` stuck at 1 in `list_empty`, which now feeds only the
+  underrun timer); the bench does not see the timer count while a
+  next-pointer read is in flight. The slice's mutant figures still pass.
 - A whole run from an empty build folder does not fit in one working
   session on the slower machines: on the sixth run's, the slice's
   placement took 17 minutes, its clock tree 86, global route 56 and detailed
@@ -102,6 +103,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   stages for a like worst slack (-29.7 ps against -31.5 ps at the end of
   global routing) and twice the total negative slack; the flow keeps setup
   repair there, with which the routed run was made.
+  On the ninth run's machine the stages from placement to the end of the
+  route stage took about three hours (placement 14 minutes, tree 24,
+  global route 38, route stage 100), beside a bank rebuild of about 50
+  minutes.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
@@ -140,7 +145,9 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   endpoints in the sixth run) and the ingress header's paths no longer
   fail. A grant register ahead of the row launch (the architecture's spare
   read cycle) would reach only the 28 failing row launch endpoints, since
-  the rest end in the queue manager and the allocator.
+  the rest end in the queue manager and the allocator. The registered port
+  requests (L6) followed, with the bench's figures unchanged; the RTL
+  freeze waits for a routed run of them.
 
 ## Using it
 
