@@ -30,7 +30,11 @@ the estimate; its detailed routing kept two 3 nm M3 shorts of one net
 with a VDD via pad, so the route stage stopped. Read by hand on that
 database, the extracted layout misses setup by 34.9 ps, and by 20.4 ps
 (TNS -618.4 ps) after the new swap stage after routing, with hold +3.7 ps
-and 99.2 ps of skew over both levels; no sign-off has been run on it.
+and 99.2 ps of skew over both levels. `signoff run --only
+slack,electrical,ir,power` on that final database, with the rebuilt bank
+views, passes the static drop on the mended grid (VDD 1.91%, VSS 1.54%)
+and misses setup by 39.1 ps, on a path into a bank whose rebuilt view the
+layout did not yet use, with 153 pins over the slew limit at SS.
 
 The scheduler now forms each port's request a cycle ahead (finding L6 of
 `doc/design_review.rst`), so that the grant no longer passes the candidate
@@ -55,7 +59,7 @@ figure below names the run that made it.
 | SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.87% of 46,790 cells routed (run 7) | `make check-vt-bank`, `make check-vt-slice` |
 | clock insertion delay, both levels | 600 ps | 540.1 ps at SS on slice run 7's extracted layout with the committed bank views' build (own check); 543.1 ps on slice run 9's (final stage report) | `make own-clock-tree`, runs/sbuf_slice_route.rst |
 | clock skew, both levels | 100 ps | 91.5 ps at SS on the same layout, of which each bank's own spread is 87.5 to 87.6 ps (own check); 99.2 ps on slice run 9's (final stage report) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
-| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice runs 7 and 8 (one grid): VDD 1.72% passes, VSS 5.09% and 5.08% fail on one channel rail fed only at its ends (grid mended and routed in run 9, whose drop has not been read) | `signoff run` on each |
+| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice run 9 on the mended grid: VDD 1.91% and VSS 1.54% pass (`signoff run --only slack,electrical,ir,power` on its final made by hand); runs 7 and 8 had VSS 5.09% and 5.08% on one channel rail fed only at its ends | `signoff run` on each |
 | DRC, LVS | clean | bank clean (run P); slice passes (run 7; DRC on the 436 of 2,176 windows that the check draws, with 19 rules that stock blocks break too not judged, among them M8.S.8 and M9.S.8, which run 7's grid broke 408 times and the grid stage now keeps) | `signoff run` on each |
 | mutants caught | 26 of 30, 14 of 20 control | slice 29/30 and 17/20 (CI on a8189f4; the new survivor is `view_pending` stuck at 1 in the scheduler's list-empty term, which now feeds only the underrun timer); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
 | coverage | 90% lines and branches | passes on the slice (bank modules included) | `signoff run --only coverage`, in CI |
@@ -119,14 +123,11 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   the bank. A trial of split, balanced branches in the bank narrowed its
   flip-flops but moved them away from the SRAMs and cost 30 ps of setup,
   and was not adopted (runs/sbuf_bank_route.rst).
-- The slice's static IR drop on VSS fails in run 7 (5.09%): the central
-  channel's top VSS rail had no via stack between the top column and the
-  east margin, so it was fed only from its ends, 620 um apart. The grid
-  stage now gives the bank grid a halo of 2.2 um above and below the
-  banks, with which that rail gets its via stacks in a grid-stage trial;
-  VDD drops 1.72%. The M8 and M9 straps are now 1.4 um wide with 1 um
-  between them, since run 7's 1.6 um straps 0.8 um apart broke M8.S.8 and
-  M9.S.8 (not judged by sign-off); neither change has been routed yet.
+- The slice's static drop passed on run 9's mended grid (VDD 1.91%, VSS
+  1.54%), whose M8 and M9 straps are 1.4 um wide, 1 um apart, with a 2.2 um
+  halo on the bank grid; run 7's VSS rail of the central channel had
+  dropped 5.09%. Whether DRC now keeps M8.S.8 and M9.S.8 (not judged by
+  sign-off) has not been run.
 - Flat timing on the fourth run's clock-tree database found shift-mode hold
   51.3 ps short from `rst_n` to the core reset synchronizer, which the flow's
   functional SDC left unrepaired. Hold repair covers both reset pins from
