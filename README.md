@@ -38,9 +38,9 @@ layout did not yet use, with 153 pins over the slew limit at SS.
 
 The scheduler now forms each port's request a cycle ahead (finding L6 of
 `doc/design_review.rst`), so that the grant no longer passes the candidate
-multiplexers. It passes every bench run and halves the slice's
-near-critical endpoints at placement, but has not been routed. Every
-figure below names the run that made it.
+multiplexers. It passes every bench run and cuts the slice's endpoints
+within 20 ps of failing at placement from 580 to 216, but has not been
+routed. Every figure below names the run that made it.
 
 ## Targets and results
 
