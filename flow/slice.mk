@@ -123,25 +123,30 @@ $(SLICE)/5_2_route.odb: $(SLICE)/route.hash | $(SLICE)/5_1_global_route.odb
 
 slice-route: $(SLICE)/5_2_route.odb
 
-# repair after routing, on extracted parasitics
+# extracted parasitics of the routed slice, for the swap and repair stages
 # The SPEF is written in a session of its own, since extraction drops the
-# router's patches from the database in memory; the repair reads the
-# routed database afresh beside it and routes the nets it changed.
-$(SLICE)/eco.hash: $(SLICE)/route.hash FORCE
-	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/slvt.tcl flow/slice/eco.tcl,)
+# router's patches from the database in memory; each stage reads the
+# routed database afresh beside it.
+$(SLICE)/extract.hash: $(SLICE)/route.hash FORCE
+	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl,)
 
-$(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.odb
+$(SLICE)/5_2_route.spef: $(SLICE)/extract.hash | $(SLICE)/5_2_route.odb
 	$(call slice_stage,eco_extract)
+
+# repair after routing, which routes the nets it changed
+$(SLICE)/eco.hash: $(SLICE)/extract.hash FORCE
+	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/slvt.tcl flow/slice/eco.tcl,)
+
+$(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.spef
 	$(call slice_stage,eco,$(SLICE_ROUTE_THREADS))
 
 slice-eco: $(SLICE)/5_3_eco.odb
 
 # flavour swaps alone on the extracted layout, every wire kept
-$(SLICE)/swap.hash: $(SLICE)/route.hash FORCE
-	$(call stamp,$(SLICE)/route.hash flow/slice/setup.tcl flow/slice/eco_extract.tcl flow/slice/slvt.tcl flow/slice/swap.tcl,)
+$(SLICE)/swap.hash: $(SLICE)/extract.hash FORCE
+	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/slvt.tcl flow/slice/swap.tcl,)
 
-$(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.odb
-	$(call slice_stage,eco_extract)
+$(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.spef
 	$(call slice_stage,swap)
 
 slice-swap: $(SLICE)/5_3_swap.odb

@@ -71,11 +71,7 @@ elapsed "incremental global route" 1
 # paths in the first flavours. A change of flavour moves no cell and no
 # wire, so it survives routing as it is.
 source flow/slice/slvt.tcl
-for {set round 1} {$round <= 4} {incr round} {
-  set swapped [slvt_swaps 5 1]
-  elapsed "SLVT round $round" 1
-  if {$swapped == 0} break
-}
+slvt_rounds 5
 
 # A swap through the database leaves the swapped cells' nets marked, which
 # stops the next repair (EST-0104) and which only an estimate from the

@@ -62,3 +62,12 @@ proc slvt_swaps {setup_margin registers} {
     [expr {100.0 * $slvt / $counted}] $counted [expr {$full ? ", at the cap" : ""}]]
   return $swapped
 }
+
+# rounds of swaps, each on the updated timing, until one swaps nothing
+proc slvt_rounds {setup_margin} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set swapped [slvt_swaps $setup_margin 1]
+    elapsed "SLVT round $round" 1
+    if {$swapped == 0} break
+  }
+}

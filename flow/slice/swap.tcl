@@ -16,14 +16,9 @@ elapsed "extracted timing" 1
 # flavour swaps alone
 # Every wire of the routed database is kept, so a change of flavour, which
 # keeps the cell's footprint and pins, is the only repair here. The failing
-# paths' registers are swapped too. Each round finds the paths again on the
-# updated timing, until a round swaps nothing.
+# paths' registers are swapped too.
 source flow/slice/slvt.tcl
-for {set round 1} {$round <= 4} {incr round} {
-  set swapped [slvt_swaps 5 1]
-  elapsed "SLVT round $round" 1
-  if {$swapped == 0} break
-}
+slvt_rounds 5
 write_timing_report 5_3_swap
 
 write_db $build/5_3_swap.odb
