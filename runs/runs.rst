@@ -641,6 +641,15 @@ The run records give the paths and the reasons.
      - 0
      - the same 2 markers
      - 188,203, macros included (final stage report)
+   * - slice place, registered port requests (merge a8189f4, placement scripts unchanged, build folder of its own)
+     - slice
+     - detailed placement, repaired (685 s to its setup repair)
+     - +0.8
+     - 0
+     - -0.2
+     - not routed
+     - not routed
+     - not read; 216 endpoints within 20 ps of failing against 580 on place 9
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
