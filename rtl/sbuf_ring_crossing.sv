@@ -17,6 +17,7 @@ module sbuf_ring_crossing
   output logic [31:0] status_data,
 
   output logic        core_up,
+  input  logic        core_up_acknowledge,
 
   // status counters
   input  logic [31:0] drops,
@@ -33,6 +34,7 @@ module sbuf_ring_crossing
   logic status_seen;
   logic config_load;
   logic status_load;
+  logic core_up_returned;
 
   sbuf_sync u_config_sync (
     .clk(clk),
@@ -46,20 +48,36 @@ module sbuf_ring_crossing
     .q(status_seen)
   );
 
+  // core_up as seen by the ring node, returned through a synchroniser
+  sbuf_sync u_core_up_sync (
+    .clk(clk),
+    .d(core_up_acknowledge),
+    .q(core_up_returned)
+  );
+
   // select and data are held by the ring node while its request is up
   assign config_load = config_seen && !config_acknowledge;
   assign status_load = status_seen && !status_acknowledge;
 
+  // core_up falls with the core reset and rises only once the ring node has
+  // returned it low, so that the ring node sees every core reset, however
+  // short against its clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
-      status_acknowledge <= 1'b0;
       core_up <= 1'b0;
     end else begin
       config_acknowledge <= config_seen;
-      status_acknowledge <= status_seen;
-      core_up <= 1'b1;
+      if (!core_up_returned)
+        core_up <= 1'b1;
     end
+  end
+
+  // The status acknowledge follows its request through the core reset, so
+  // status_data is loaded once, as the request arrives, and stays unchanged
+  // until the request falls.
+  always_ff @(posedge clk) begin
+    status_acknowledge <= status_seen;
   end
 
   always_ff @(posedge clk) begin

@@ -25,7 +25,8 @@ module sbuf_ring_node
   input  logic        status_acknowledge,
   input  logic [31:0] status_data,
 
-  input  logic        core_up
+  input  logic        core_up,
+  output logic        core_up_acknowledge
 );
 
   localparam int WRITABLE = 3;
@@ -49,6 +50,7 @@ module sbuf_ring_node
   logic [31:0]         written;
   logic                commit;
   logic [31:0]         read_value;
+  logic [31:0]         read_copy;
   logic [7:0]          read_byte;
   logic [7:0]          forward_data;
 
@@ -153,12 +155,19 @@ module sbuf_ring_node
     endcase
   end
 
+  // A read sends byte 3 from the register and bytes 4 to 6 from a copy
+  // taken with byte 3, so all four come from one sample.
+  always_ff @(posedge ring_clk) begin
+    if (ring_in_valid && position == 3'd3)
+      read_copy <= read_value;
+  end
+
   always_comb begin
     case (position)
       3'd3:    read_byte = read_value[31:24];
-      3'd4:    read_byte = read_value[23:16];
-      3'd5:    read_byte = read_value[15:8];
-      default: read_byte = read_value[7:0];
+      3'd4:    read_byte = read_copy[23:16];
+      3'd5:    read_byte = read_copy[15:8];
+      default: read_byte = read_copy[7:0];
     endcase
   end
 
@@ -204,6 +213,7 @@ module sbuf_ring_node
   end
 
   assign core_restarted = core_up_synced && !core_up_seen;
+  assign core_up_acknowledge = core_up_synced;
 
   // Registers are sent round robin. A write taken as its register starts to
   // cross sets the bit again, so the new value follows after the other two.

@@ -156,6 +156,7 @@ module sbuf_slice
   logic                                   status_acknowledge;
   logic [31:0]                            status_data;
   logic                                   core_up;
+  logic                                   core_up_acknowledge;
 
   // resets and ready
   sbuf_reset_sync u_core_reset (
@@ -500,6 +501,7 @@ module sbuf_slice
     .status_acknowledge(status_acknowledge),
     .status_data(status_data),
     .core_up(core_up),
+    .core_up_acknowledge(core_up_acknowledge),
     .drops(drops),
     .ecc_errors(ecc_errors),
     .parity_errors(parity_errors),
@@ -526,7 +528,8 @@ module sbuf_slice
     .status_select(status_select),
     .status_acknowledge(status_acknowledge),
     .status_data(status_data),
-    .core_up(core_up)
+    .core_up(core_up),
+    .core_up_acknowledge(core_up_acknowledge)
   );
 
   // top chains are stitched by the flow

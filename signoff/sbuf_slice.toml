@@ -58,16 +58,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the two-stage synchroniser of its own clock"
 
-# register handshake between the ring and the core
-# Synthesis merges the core_up register into the first bank reset register,
-# since both take the core reset one cycle late, so core_up leaves as
-# bank_rst_n[0].
+# register handshake between the ring and the core, and core_up with its
+# acknowledge, which is the ring node's synchroniser output
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.config_request*", "u_ring_node.status_request*",
         "u_ring_crossing.config_acknowledge*", "u_ring_crossing.status_acknowledge*",
-        "bank_rst_n[0]"]
-reason = "request, acknowledge and core_up levels, each through a two-stage synchroniser"
+        "u_ring_crossing.core_up*", "u_ring_node.u_core_up_sync.q*"]
+reason = "request, acknowledge, core_up and core_up acknowledge levels, each through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"

@@ -141,8 +141,9 @@ puts "row registers moved beside their bank pins: $moved"
 # branches from north to south, and each branch snakes across 5 um strips.
 # Neighbours on different branches see the skew between the branches' leaves
 # and need hold buffers, so a chain changes branch only where a branch runs
-# out. No chain ends on a synchroniser's first stage, whose only load must be
-# the second.
+# out. A synchroniser's first stage must have its second stage as its only
+# load, so each second stage follows its own first stage in the chain and
+# the two never part at a chain's end.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -214,9 +215,6 @@ proc stitch {chain flops} {
   if {![llength $flops]} {
     error "scan chain $chain has no flops"
   }
-  set last [llength $flops]
-  while {[incr last -1] > 0 && [string match *sync* [[lindex $flops $last] getName]]} {}
-  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
@@ -273,12 +271,69 @@ foreach order $orders {
   incr index
 }
 
-set core_chains 9
-set length [expr {([llength $core_order] + $core_chains - 1) / $core_chains}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  stitch $chain [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+# Each synchroniser's second stage (NAME.q) is taken out of the order and
+# put back directly after its first stage (NAME.first), and the pair is one
+# unit when the order is cut into chains. Each domain's count of
+# synchronisers is known from the RTL, and any other count stops the stage.
+proc sync_units {order expected} {
+  set seconds [dict create]
+  foreach inst $order {
+    if {[regexp {^(.*sync)\.q(\$.*)$} [$inst getName] -> stem suffix]} {
+      dict set seconds $stem$suffix $inst
+    }
+  }
+  set units {}
+  set paired 0
+  foreach inst $order {
+    set name [$inst getName]
+    if {[regexp {^(.*sync)\.q(\$.*)$} $name]} continue
+    if {[regexp {^(.*sync)\.first(\$.*)$} $name -> stem suffix]} {
+      if {![dict exists $seconds $stem$suffix]} {
+        error "synchroniser first stage $name has no second stage $stem.q$suffix in its chain"
+      }
+      lappend units [list $inst [dict get $seconds $stem$suffix]]
+      dict unset seconds $stem$suffix
+      incr paired
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  if {[dict size $seconds]} {
+    error "synchroniser second stages without a first stage: [lmap inst [dict values $seconds] { $inst getName }]"
+  }
+  if {$paired != $expected} {
+    error "$paired synchronisers found in a chain's flops, $expected expected"
+  }
+  puts "synchronisers kept in pairs: $paired"
+  return $units
 }
-stitch 9 [snake $ring_flops]
+
+proc cut_chains {units chains} {
+  set total [tcl::mathop::+ {*}[lmap unit $units { llength $unit }]]
+  set length [expr {($total + $chains - 1) / $chains}]
+  set cut {}
+  set current {}
+  foreach unit $units {
+    if {[llength $current] + [llength $unit] > $length && [llength $cut] < $chains - 1} {
+      lappend cut $current
+      set current {}
+    }
+    lappend current {*}$unit
+  }
+  lappend cut $current
+  return $cut
+}
+
+set core_chains 9
+set chain 0
+foreach flops [cut_chains [sync_units $core_order 4] $core_chains] {
+  stitch $chain $flops
+  incr chain
+}
+if {$chain != $core_chains} {
+  error "core flops cut into $chain chains, not $core_chains"
+}
+stitch 9 [concat {*}[sync_units [snake $ring_flops] 4]]
 
 # port buffers and electrical repair
 # The timing-driven placement ends by going back to its best snapshot
