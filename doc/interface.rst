@@ -272,7 +272,8 @@ are still granted and read, so that their banks free them, but nothing is
 sent for them up to and including the end cell. The slice restores their port
 credits itself. A stomp that the port would issue later for the same packet
 (an ingress stomp or an underrun) is suppressed in the same way, so the
-editor sees one stomp for the packet.
+editor sees one stomp for the packet. A suppressed underrun stomp still sends
+the queue's open packet to discarding and counts once in ``DROPS``.
 
 Grant notices
 ~~~~~~~~~~~~~
@@ -466,7 +467,8 @@ Resets
 Both resets are asynchronous and active low at the pins, and each is
 synchronised in its own domain by two flip-flops. All flip-flops reset
 synchronously, so each clock must run while its reset is low, and each reset
-must be held low for at least two cycles of its clock. The core reset reaches
+must be held low for at least two cycles of its clock. ``ring_clk`` must run
+whenever ``clk`` runs. The core reset reaches
 the banks through one further register stage. In ``test_mode`` the
 synchronisers are bypassed.
 
@@ -497,9 +499,11 @@ until it is out of reset.
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are counted from cycle 0, the first rising edge of the
-port's clock at which its reset pin is high, with the release meeting setup
-to that edge. The core figures are
+The figures below count rising edges of the port's clock from edge 0, the
+first at which its reset pin is high, with the release meeting setup to that
+edge. Each figure is the rising edge at which the port samples the transfer,
+so ``ing_ready`` and ``egr_ready`` rise after edge 36 and the first
+``ing_credit`` is high at edge 46. The core figures are
 printed by the testbench run ``core_reset``. The ring figures were measured
 in a directed simulation of the ring node alone, at six phases of
 ``ring_clk``, and the run ``ring_reset`` repeats the first case.
@@ -508,9 +512,9 @@ in a directed simulation of the ring node alone, at six phases of
    :header-rows: 1
 
    * - port
-     - first cycle, after its reset ends, in which
+     - first edge, after its reset ends, at which
      - clock
-     - cycles
+     - edge
    * - ``ing_*``
      - ``ing_ready`` is high and a cell is taken
      - ``clk``
