@@ -85,3 +85,51 @@ proc sort_markers {text} {
   }
   return [list $in_layout $router_only]
 }
+
+# A blockage for a marker's repair: the marker's box, grown to hold every
+# supply shape on its layer that comes within a pitch of it, and then by
+# the given number of pitches on every side.
+proc marker_blockage {marker pitches} {
+  lassign $marker layer x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
+  set reach_x0 [expr {$x0 - $pitch}]
+  set reach_y0 [expr {$y0 - $pitch}]
+  set reach_x1 [expr {$x1 + $pitch}]
+  set reach_y1 [expr {$y1 + $pitch}]
+  set supplies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] < $reach_x0 || [$sbox xMin] > $reach_x1 || [$sbox yMax] < $reach_y0 || [$sbox yMin] > $reach_y1} continue
+        set boxes {}
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] origin_x origin_y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+            lappend boxes [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+              [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        foreach box $boxes {
+          lassign $box box_x0 box_y0 box_x1 box_y1
+          if {$box_x1 < $reach_x0 || $box_x0 > $reach_x1 || $box_y1 < $reach_y0 || $box_y0 > $reach_y1} continue
+          set x0 [expr {min($x0, $box_x0)}]
+          set y0 [expr {min($y0, $box_y0)}]
+          set x1 [expr {max($x1, $box_x1)}]
+          set y1 [expr {max($y1, $box_y1)}]
+          incr supplies
+        }
+      }
+    }
+  }
+  set margin [expr {$pitches * $pitch}]
+  return [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}] $supplies]
+}

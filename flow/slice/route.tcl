@@ -19,24 +19,28 @@ write_db $build/5_2_route_passes.odb
 
 source flow/slice/markers.tcl
 
-# A marker that the router's passes keep, as the second run's was between
-# a net's M4 wire and the M4 pad of a power via stack, is repaired by
-# routing its nets again with a blockage on the marker's own box and layer,
-# which the router must keep clear and space from. The blockages are
-# removed after routing, so the power shapes are unchanged.
+# A marker that the router's passes keep is repaired by routing its nets
+# again around a blockage on its layer. Runs 7 and 9 kept M3 shorts against
+# the edge of a VDD via stack's M3 pad when the blockage covered only the
+# marker's own box, so the blockage holds the whole supply shapes near the
+# marker and a pitch of space, and three pitches if markers remain. The
+# blockages are removed after routing, so the power shapes are unchanged.
 set report $build/reports/5_2_route_drc.rpt
-set markers [read_markers [router_markers $report]]
-puts "router markers after the router's passes: [llength $markers]"
-if {[llength $markers] > 0} {
+set tech [[ord::get_db] getTech]
+foreach pitches {1 3} {
+  set markers [read_markers [router_markers $report]]
+  puts "router markers before a repair with $pitches pitch blockages: [llength $markers]"
+  if {[llength $markers] == 0} break
   set nets [lsort -unique [concat {*}[lmap marker $markers { lindex $marker 5 }]]]
   if {[llength $nets] == 0} {
     error "no signal net among the markers' sources"
   }
   puts "nets routed again: [join $nets]"
-  set tech [[ord::get_db] getTech]
   set blockages {}
   foreach marker $markers {
-    lassign $marker layer x0 y0 x1 y1
+    lassign [marker_blockage $marker $pitches] layer x0 y0 x1 y1 supplies
+    puts [format "blockage on %s: %.3f %.3f %.3f %.3f um, %d supply shapes" $layer \
+      [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $supplies]
     lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
   }
   foreach name $nets {
@@ -50,6 +54,7 @@ if {[llength $markers] > 0} {
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
+  elapsed "marker repair"
 }
 
 # Markers that the database does not hold
