@@ -152,11 +152,10 @@ $(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.spef
 slice-swap: $(SLICE)/5_3_swap.odb
 
 # fill, final database, netlist and parasitics
-# The final stage reads the repair stage's database. With
-# SLICE_FINAL_FROM=route it takes the routed database as it stands, so that
-# the layout can be signed off while the repair stage is unfinished; the
-# choice is part of the stage's stamp.
-SLICE_FINAL_FROM := eco
+# The final stage reads the swap stage's database. SLICE_FINAL_FROM=eco
+# takes the fuller repair's instead, and SLICE_FINAL_FROM=route the routed
+# database as it stands; the choice is part of the stage's stamp.
+SLICE_FINAL_FROM := swap
 SLICE_FINAL_DB_eco := 5_3_eco
 SLICE_FINAL_DB_route := 5_2_route
 SLICE_FINAL_DB_swap := 5_3_swap
