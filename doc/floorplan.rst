@@ -405,9 +405,12 @@ into nine chains of equal length, so a chain changes branch only where a
 branch ends, six times in all. Neighbours on different branches see the skew
 between the branches' leaves. Chains stitched in bands from north to south,
 which mixed the branches, had 433 shift paths that missed hold at the fast
-corner before repair, and this order leaves 36. No chain ends on a
-synchroniser's first stage. The banks' chains run inside the banks, and their
-ends reach the slice's ports through the RTL.
+corner before repair, and this order leaves 36. A synchroniser's first stage
+must have its second stage as its only load, so each second stage follows its
+own first stage in the chain and no chain is cut between the two.
+``make own-sync-chains`` checks this on the stitched database. The banks'
+chains run inside the banks, and their ends reach the slice's ports through
+the RTL.
 
 Placement
 ---------

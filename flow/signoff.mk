@@ -5,8 +5,8 @@ OWN_OPENROAD := openroad -exit -no_init -no_splash
 OWN_JOBS ?= 2
 
 .PHONY: own-checks own-checks-bad own-slice-estimate own-floorplan-figures own-clock-tree \
-	own-flat-timing own-bus-plan own-floorplan-figures-bad own-clock-tree-bad \
-	own-flat-timing-bad own-bus-plan-bad
+	own-flat-timing own-bus-plan own-sync-chains own-floorplan-figures-bad own-clock-tree-bad \
+	own-flat-timing-bad own-bus-plan-bad own-sync-chains-bad
 
 # inputs
 OWN_BANK_NETLIST ?= $(BUILD)/sbuf_bank/final.v
@@ -38,7 +38,7 @@ export FLAT_SLICE_PARASITICS = $(OWN_SLICE_PARASITICS)
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	@status=0; \
-	for check in own-floorplan-figures own-clock-tree own-flat-timing own-bus-plan; do \
+	for check in own-floorplan-figures own-clock-tree own-flat-timing own-bus-plan own-sync-chains; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -93,12 +93,18 @@ own-bus-plan:
 	BUS_SLICE_DB=$(OWN_SLICE_DB) BUS_SETUP=$(OWN)/flat/func_slow.bus BUS_HOLD=$(OWN)/flat/func_fast.bus \
 		BUS_DOC=doc/bus_plan.rst $(OWN_OPENROAD) scripts/bus_plan.tcl 2>&1 | tee $(OWN)/bus_plan.log
 
+# loads of the synchronisers' first stages after stitching
+own-sync-chains:
+	@mkdir -p $(OWN)
+	SYNC_SLICE_DB=$(OWN_SLICE_DB) $(OWN_OPENROAD) scripts/sync_chains.tcl 2>&1 | tee $(OWN)/sync_chains.log
+
 # bad cases
 # Each check must fail on its bad case with the expected message, so that a
 # check that stops for another reason does not count.
 own-checks-bad:
 	@status=0; \
-	for check in own-floorplan-figures-bad own-clock-tree-bad own-flat-timing-bad own-bus-plan-bad; do \
+	for check in own-floorplan-figures-bad own-clock-tree-bad own-flat-timing-bad own-bus-plan-bad \
+		own-sync-chains-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -135,3 +141,9 @@ own-bus-plan-bad:
 	$(call own_bad,bus_plan,does not reach,BUS_SLICE_DB=$(OWN_SLICE_DB) BUS_SETUP=$(OWN)/flat/func_slow.bus \
 		BUS_HOLD=$(OWN)/flat/func_fast.bus BUS_DOC=$(OWN)/bad/bus_plan.rst BUS_EDIT=tests/cases/bus_plan_bad.tcl \
 		$(OWN_OPENROAD) scripts/bus_plan.tcl)
+
+# The flop after a synchroniser's second stage takes its scan input from the
+# first stage.
+own-sync-chains-bad:
+	$(call own_bad,sync_chains,sync.first.* also drives .*/SI,SYNC_SLICE_DB=$(OWN_SLICE_DB) \
+		SYNC_EDIT=tests/cases/sync_chains_bad.tcl $(OWN_OPENROAD) scripts/sync_chains.tcl)
