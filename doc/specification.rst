@@ -654,11 +654,16 @@ are ignored. Status counters saturate and clear on core reset.
 
 The writable registers cross to the core one whole register at a time by a
 request and acknowledge handshake. The core's copies reset to the defaults.
-After the ring reset ends, and after a core reset ends (seen in the ring
-domain through a synchroniser), the node sends every writable register across
-once. The status counters are sampled in the core on a request from the ring
-node and cross back the same way, continuously, so a read returns a value at
-most a few microseconds old.
+After the ring reset ends, and after a core reset ends, the node sends every
+writable register across once. The core reset reaches the ring node as
+``core_up``, which falls with the reset and rises again only once the ring
+node has returned it low through a synchroniser, so that a reset of two core
+cycles is seen whatever the phase of ``ring_clk``. The status counters are
+sampled in the core on a request from the ring node and cross back the same
+way, continuously, and a sample stays unchanged until its request falls, a
+core reset included. A read sends the four bytes of a register from one
+sample, so a read returns a value at most a few microseconds old and never
+mixes two samples.
 
 Clocks and physical targets
 ---------------------------
