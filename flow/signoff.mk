@@ -6,7 +6,7 @@ OWN_JOBS ?= 2
 
 .PHONY: own-checks own-checks-bad own-slice-estimate own-floorplan-figures own-clock-tree \
 	own-flat-timing own-bus-plan own-floorplan-figures-bad own-clock-tree-bad \
-	own-flat-timing-bad own-bus-plan-bad
+	own-flat-timing-bad own-flat-hold-bad own-bus-plan-bad
 
 # inputs
 OWN_BANK_NETLIST ?= $(BUILD)/sbuf_bank/final.v
@@ -70,7 +70,7 @@ own-clock-tree: own-slice-estimate
 	@mkdir -p $(OWN)
 	$(OWN_STA) scripts/clock_tree_check.tcl 2>&1 | tee $(OWN)/clock_tree.log
 
-# flat setup and hold in each mode, one corner a session
+# flat timing in each mode, setup and hold at the slow corner, hold at the fast
 OWN_FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,own-flat-$(mode)-$(corner)))
 
 own-flat-timing:
@@ -81,12 +81,20 @@ own-flat-timing:
 	grep -h '^flat timing .*: \(FAIL\|PASS\)' $(OWN)/flat/*.log || status=1; \
 	exit $$status
 
+OWN_FLAT_CHECKS_slow := setup hold
+OWN_FLAT_CHECKS_fast := hold
+
+# A session passes only with a summary of each check of its corner.
 own-flat-%: own-slice-estimate
 	@mkdir -p $(OWN)/flat
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(OWN)/flat \
 		FLAT_SDC=$(OWN_SDC_$(word 1,$(subst -, ,$*))) \
 		$(OWN_STA) scripts/flat_timing.tcl > $(OWN)/flat/$(subst -,_,$*).log 2>&1 || \
 		{ tail -1 $(OWN)/flat/$(subst -,_,$*).log; exit 1; }
+	@for check in $(OWN_FLAT_CHECKS_$(word 2,$(subst -, ,$*))); do \
+		grep -q "^flat timing $(subst -,_,$*): $$check WNS" $(OWN)/flat/$(subst -,_,$*).log || \
+			{ echo "flat timing $(subst -,_,$*): FAIL, no $$check summary"; exit 1; }; \
+	done
 
 # bus plan from the functional sessions
 own-bus-plan:
@@ -98,7 +106,8 @@ own-bus-plan:
 # check that stops for another reason does not count.
 own-checks-bad:
 	@status=0; \
-	for check in own-floorplan-figures-bad own-clock-tree-bad own-flat-timing-bad own-bus-plan-bad; do \
+	for check in own-floorplan-figures-bad own-clock-tree-bad own-flat-timing-bad own-flat-hold-bad \
+		own-bus-plan-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -129,6 +138,11 @@ own-clock-tree-bad: own-slice-estimate
 own-flat-timing-bad: own-slice-estimate
 	$(call own_bad,flat_timing,have no parasitics,FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(OWN)/bad/flat FLAT_SDC=$(OWN_SDC_func) \
 		FLAT_BANK_SPEF=tests/cases/flat_timing_bad.spef $(OWN_STA) scripts/flat_timing.tcl)
+
+# Hold at the slow corner gets half a period of clock uncertainty.
+own-flat-hold-bad: own-slice-estimate
+	$(call own_bad,flat_hold,FAIL.*hold WNS -,FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(OWN)/bad/flat_hold \
+		FLAT_SDC=$(OWN_SDC_func) FLAT_EDIT=tests/cases/flat_hold_bad.tcl $(OWN_STA) scripts/flat_timing.tcl)
 
 # One eastbound input of a north bank is cut off from the bank before it.
 own-bus-plan-bad:

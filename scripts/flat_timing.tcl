@@ -1,8 +1,9 @@
 # usage: FLAT_MODE=func FLAT_CORNER=slow FLAT_BANK_NETLIST=final.v FLAT_BANK_SPEF=final.spef
 #   FLAT_SLICE_NETLIST=final.v FLAT_SLICE_SPEF=final.spef FLAT_OUT=dir sta -no_init -exit scripts/flat_timing.tcl
-# Setup is judged at the slow corner and hold at the fast one, one corner a
-# session. FLAT_SDC replaces the mode's SDC, and FLAT_SLICE_PARASITICS says
-# where the slice's SPEF came from.
+# The slow corner judges setup and hold, and the fast corner hold alone.
+# FLAT_SDC replaces the mode's SDC, FLAT_EDIT names a Tcl file that is
+# sourced after it, and FLAT_SLICE_PARASITICS says where the slice's SPEF
+# came from.
 
 proc fail {message} {
   global session
@@ -23,8 +24,7 @@ set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/s
 if {$mode ni {func shift} || $flat_corner ni {slow fast}} {
   fail "no session for mode '$mode' at corner '$flat_corner'"
 }
-set side [dict get {slow max fast min} $flat_corner]
-set check [dict get {max setup min hold} $side]
+set checks [dict get {slow {setup hold} fast hold} $flat_corner]
 set session ${mode}_$flat_corner
 set started [clock seconds]
 
@@ -48,31 +48,12 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 quietly [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_EDIT)]} {
+  source $::env(FLAT_EDIT)
+  append sdc " and $::env(FLAT_EDIT)"
+}
 puts "constraints: $sdc, clocks propagated"
 progress "constraints read"
-
-# whole design
-set worst [worst_slack -$side]
-set total [total_negative_slack -$side]
-set violators [sta::endpoint_violation_count $side]
-foreach value [list $worst $total $violators] {
-  if {![string is double -strict $value]} {
-    fail "the timer returned '$value' for the $check summary"
-  }
-}
-
-set report [open $out/$session.rpt w]
-puts $report "flat timing, mode $mode, corner $flat_corner, $check"
-puts $report "netlists $slice_netlist and $bank_netlist"
-puts $report "parasitics $slice_spef ($parasitics_note), $bank_spef in each of [llength $bank_names] banks"
-puts $report "constraints $sdc"
-puts $report [format "%s WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $check $worst $total $violators]
-puts $report ""
-close $report
-report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end >> $out/$session.rpt
-report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out/$session.rpt
-
-progress "summary written"
 
 # crossings of the bank boundary
 # A bank pin is reached from the slice, feeds the slice, or carries a bus
@@ -106,34 +87,12 @@ foreach name $bank_names {
     }
   }
 }
+set crossings [dict create "slice to bank" $from_slice "bank to slice" $to_slice "bank to bank" $between]
 
 proc describe {path_end} {
   return [format "%9.1f  %s -> %s" [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
-
-set crossings [dict create "slice to bank" $from_slice "bank to slice" $to_slice "bank to bank" $between]
-set summary {}
-dict for {kind pins} $crossings {
-  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
-  set report [open $out/$session.rpt a]
-  puts $report "\nworst $check paths, $kind"
-  if {![llength $ends]} {
-    puts $report "  none"
-    lappend summary [format "  %-14s no path" $kind]
-  } else {
-    foreach path_end [lrange $ends 0 2] {
-      puts $report [describe $path_end]
-    }
-    lappend summary [format "  %-14s %s" $kind [describe [lindex $ends 0]]]
-  }
-  close $report
-  if {[llength $ends]} {
-    report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $out/$session.rpt
-  }
-}
-
-progress "crossings written"
 
 # bus segments
 # Each row's buses pass its banks in position order. A segment's slack is
@@ -176,23 +135,80 @@ foreach name $bank_names {
   lassign [position $name] row place
   dict set rows $row $place $name
 }
-set bus_file [open $out/$session.bus w]
-puts $bus_file [list session $mode $flat_corner $check $slice_netlist $parasitics_note $clock_loads]
-set segment_lines {}
+set segments {}
 dict for {row places} $rows {
   set order [lmap place [lsort -integer [dict keys $places]] { dict get $places $place }]
   set last [expr {[llength $order] - 1}]
-  set segments {}
   for {set place 0} {$place <= $last} {incr place} {
     set upstream [expr {$place == 0 ? "start" : [lindex $order [expr {$place - 1}]]}]
-    lappend segments [list east $place $upstream [lindex $order $place] [bus_pins [lindex $order $place] wbus_in_]]
+    lappend segments [list $row east $place $upstream [lindex $order $place] [bus_pins [lindex $order $place] wbus_in_]]
   }
   for {set place $last} {$place >= 0} {incr place -1} {
     set downstream [expr {$place == 0 ? "end" : [lindex $order [expr {$place - 1}]]}]
-    lappend segments [list west $place [lindex $order $place] $downstream [bus_pins [lindex $order $place] rbus_out_]]
+    lappend segments [list $row west $place [lindex $order $place] $downstream [bus_pins [lindex $order $place] rbus_out_]]
   }
+}
+
+# each check
+# Hold at the slow corner goes to files of its own, SESSION_hold.rpt and
+# .bus, so that the bus plan still reads setup from func_slow.bus.
+set misses {}
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  set stem [expr {$flat_corner eq "slow" && $check eq "hold" ? "$out/${session}_hold" : "$out/$session"}]
+
+  # whole design
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set violators [sta::endpoint_violation_count $side]
+  foreach value [list $worst $total $violators] {
+    if {![string is double -strict $value]} {
+      fail "the timer returned '$value' for the $check summary"
+    }
+  }
+
+  set report [open $stem.rpt w]
+  puts $report "flat timing, mode $mode, corner $flat_corner, $check"
+  puts $report "netlists $slice_netlist and $bank_netlist"
+  puts $report "parasitics $slice_spef ($parasitics_note), $bank_spef in each of [llength $bank_names] banks"
+  puts $report "constraints $sdc"
+  puts $report [format "%s WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $check $worst $total $violators]
+  puts $report ""
+  close $report
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end >> $stem.rpt
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $stem.rpt
+
+  progress "$check summary written"
+
+  # crossings
+  set summary {}
+  dict for {kind pins} $crossings {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+    set report [open $stem.rpt a]
+    puts $report "\nworst $check paths, $kind"
+    if {![llength $ends]} {
+      puts $report "  none"
+      lappend summary [format "  %-14s no path" $kind]
+    } else {
+      foreach path_end [lrange $ends 0 2] {
+        puts $report [describe $path_end]
+      }
+      lappend summary [format "  %-14s %s" $kind [describe [lindex $ends 0]]]
+    }
+    close $report
+    if {[llength $ends]} {
+      report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $stem.rpt
+    }
+  }
+
+  progress "$check crossings written"
+
+  # segments
+  set bus_file [open $stem.bus w]
+  puts $bus_file [list session $mode $flat_corner $check $slice_netlist $parasitics_note $clock_loads]
+  set segment_lines {}
   foreach segment $segments {
-    lassign $segment bus place upstream downstream pins
+    lassign $segment row bus place upstream downstream pins
     set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
       fail "no $check path runs through the $bus bus at row $row position $place"
@@ -215,21 +231,25 @@ dict for {row places} $rows {
       [get_full_name [get_property $path_end endpoint]]]
     lappend segment_lines [format "  row %d %-4s position %d  slack %9.1f ps  delay %7.1f ps" $row $bus $place $slack $delay]
   }
+  close $bus_file
+
+  set report [open $stem.rpt a]
+  puts $report "\nbus segments, $check"
+  puts $report [join $segment_lines \n]
+  close $report
+
+  set elapsed [expr {[clock seconds] - $started}]
+  puts [format "flat timing %s: %s WNS %.1f ps, TNS %.1f ps, %d violating endpoints (%d s)" \
+    $session $check $worst $total $violators $elapsed]
+  puts "worst $check paths across the bank boundary:"
+  puts [join $summary \n]
+  puts "report $stem.rpt, bus segments $stem.bus"
+  if {$worst < 0} {
+    lappend misses [format "%s WNS %.1f ps" $check $worst]
+  }
 }
-close $bus_file
 
-set report [open $out/$session.rpt a]
-puts $report "\nbus segments, $check"
-puts $report [join $segment_lines \n]
-close $report
-
-set elapsed [expr {[clock seconds] - $started}]
-puts [format "flat timing %s: %s WNS %.1f ps, TNS %.1f ps, %d violating endpoints (%d s)" \
-  $session $check $worst $total $violators $elapsed]
-puts "worst $check paths across the bank boundary:"
-puts [join $summary \n]
-puts "report $out/$session.rpt, bus segments $out/$session.bus"
-if {$worst < 0} {
-  fail [format "%s WNS %.1f ps" $check $worst]
+if {[llength $misses]} {
+  fail [join $misses ", "]
 }
 puts "flat timing $session: PASS"

@@ -167,7 +167,7 @@ models.
 | `make bank-views-commit` | copies the bank's abstract and timing views into `views/sbuf_bank`, which the slice's flow and sign-off read; the bank's `signoff run` checks that its build gives them again |
 | `make slice-route slice-swap slice-eco slice-final` | the slice's detailed routing, SLVT swaps on the extracted layout with every wire kept (`slice-swap`), the fuller repair on the extracted layout (SLVT swaps, slew, setup and hold repair, then every net routed again from its guides, `slice-eco`) and the final database and GDS; `SLICE_FINAL_FROM=swap` or `route` makes the final database from the swap stage's or the routed database instead of the repair's |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
-| `make own-checks`, `check-xprop`, `check-scan-slice`, `check-vt-bank` | the project's own checks of targets that `signoff` does not measure (flat timing, clock tree across both levels, channels and utilization, bus plan, four-state reset, scan shift, SLVT share) |
+| `make own-checks`, `check-xprop`, `check-scan-slice`, `check-vt-bank` | the project's own checks of targets that `signoff` does not measure (flat setup at SS and flat hold at SS and FF, clock tree across both levels, channels and utilization, bus plan, four-state reset, scan shift, SLVT share) |
 
 `build/` holds every result and is never committed. A stage is redone when the
 content of its inputs changes. The bank's views in `views/sbuf_bank` are the
