@@ -312,6 +312,36 @@ Changes made after the review, each with the run that called for it.
      - every testbench run, with the figures unchanged but the random run's
        stomp count; placement of the slice (endpoints within 20 ps of
        failing fell from 580 to 216). It has not been routed.
+   * - L7
+     - A core reset held for two or three ``clk`` cycles makes a ``core_up``
+       low pulse shorter than a ``ring_clk`` period, which the ring node's
+       synchroniser can miss. The node then never sends the writable
+       registers again, and the core runs from their defaults.
+     - serious
+     - ``core_up`` rises again only once the ring node's synchronised copy,
+       returned to the core through a synchroniser, reads low, so every core
+       reset reaches the node.
+     - ``core_reset`` (resets of two and three cycles at each phase of
+       ``ring_clk`` after writes of ``ECC_INJECT`` and ``UNDERRUN``,
+       ``core_reset_resend_cycles``)
+   * - L8
+     - A ring read of a status register sent each byte from the node's live
+       copy, which a status handshake can refresh between bytes 3 and 6, so
+       the two halves could come from two samples.
+     - moderate
+     - Byte 3 goes out from the register and bytes 4 to 6 from a copy taken
+       with it.
+     - ``ring_reset`` (``PARITY_ERRORS`` read back to back while both halves
+       count, each read's halves and order checked)
+   * - L9
+     - A core reset during a status handshake cleared the acknowledge while
+       the request was still up, and the crossing reloaded ``status_data``
+       from the cleared counters while the ring node could be capturing it.
+     - moderate
+     - The acknowledge has no reset and follows its synchronised request, so
+       ``status_data`` is loaded once as the request arrives.
+     - ``core_reset`` (core resets swept across a status handshake) and
+       ``full``, with the crossing's assertion ``status_data_held``
 
 Budget notes
 ------------

@@ -106,4 +106,10 @@ module sbuf_ring_crossing
     end
   end
 
+  // From the acknowledge until the request falls the ring node may capture
+  // status_data, so the acknowledge and the data hold there, through a core
+  // reset too.
+  status_data_held: assert property (@(posedge clk)
+    !($past(status_request && status_acknowledge) && status_request) || (status_acknowledge && $stable(status_data)));
+
 endmodule

@@ -77,6 +77,7 @@ package sbuf_ref_model;
     int length;
     bit bad_data;
     bit poisoned;
+    bit poisoned_unsure;
     bit corrected;
     bit corrected_unsure;
   endclass
@@ -121,6 +122,7 @@ package sbuf_ref_model;
     // core copies as the bench knows them
     int inject;
     bit inject_unsure;
+    bit poison_unsure;
     int underrun_limit;
 
     // status counters
@@ -141,6 +143,7 @@ package sbuf_ref_model;
       ecc_inject = 0;
       inject = 0;
       inject_unsure = 0;
+      poison_unsure = 0;
       underrun_limit = 64;
       next_number = 0;
       flush();
@@ -286,6 +289,9 @@ package sbuf_ref_model;
       // the injected single-bit error in word 0 is corrected unless that word
       // is poisoned too, whatever the other words hold
       payload.poisoned = payload.bad_data || inject >= 2;
+      // while the core's copy of ECC_INJECT may be changing, the egress
+      // tells whether the double error was written
+      payload.poisoned_unsure = poison_unsure && !payload.poisoned;
       payload.corrected = inject == 1 && good[0] == parity[0] && !inject_unsure;
       payload.corrected_unsure = inject < 2 && good[0] == parity[0] && inject_unsure;
 

@@ -72,33 +72,40 @@ module sbuf_ring_master (
     ring_cycle <= ring_cycle + 1;
   end
 
-  // one transfer out and back, each byte forwarded one cycle later
-  task automatic transfer(input logic [7:0] hop, input logic [7:0] command, input logic [7:0] address,
-                          input logic [31:0] data, output logic [7:0] hop_back, output logic [7:0] command_back,
-                          output logic [31:0] data_back);
-    logic [7:0] bytes[7];
+  // transfers of the same bytes sent back to back, and their return
+  task automatic send(input logic [7:0] bytes[7], input int count);
     int waited;
-    logic [55:0] back;
-    bytes = '{hop, command, address, data[31:24], data[23:16], data[15:8], data[7:0]};
     returned.delete();
     returned_at.delete();
     sent_at.delete();
     // bytes change on the falling edge, half a cycle from the node's sampling edge
-    for (int index = 0; index < 7; index++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1;
-      ring_in_start = (index == 0);
-      ring_in_data = bytes[index];
+    repeat (count) begin
+      for (int index = 0; index < 7; index++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_start = (index == 0);
+        ring_in_data = bytes[index];
+      end
     end
     @(negedge ring_clk);
     ring_in_valid = 0;
     ring_in_start = 0;
     ring_in_data = '0;
     waited = 0;
-    while (returned.size() == 0 && waited < 32) begin
+    while (returned.size() < count && waited < 32) begin
       @(posedge ring_clk);
       waited++;
     end
+  endtask
+
+  // one transfer out and back, each byte forwarded one cycle later
+  task automatic transfer(input logic [7:0] hop, input logic [7:0] command, input logic [7:0] address,
+                          input logic [31:0] data, output logic [7:0] hop_back, output logic [7:0] command_back,
+                          output logic [31:0] data_back);
+    logic [7:0] bytes[7];
+    logic [55:0] back;
+    bytes = '{hop, command, address, data[31:24], data[23:16], data[15:8], data[7:0]};
+    send(bytes, 1);
     if (returned.size() == 0) begin
       errors++;
       $display("ERROR ring cycle %0d: transfer to address %h never came back", ring_cycle, address);
@@ -127,6 +134,30 @@ module sbuf_ring_master (
     if (command_back[7:2] != command[7:2] || command_back[0] != command[0]) begin
       errors++;
       $display("ERROR ring cycle %0d: command came back as %h, sent %h", ring_cycle, command_back, command);
+    end
+  endtask
+
+  // reads of one register at the first node, sent back to back with no idle
+  // cycle between transfers
+  task automatic read_stream(input logic [7:0] address, input int count, output logic [31:0] values[$]);
+    logic [7:0] bytes[7];
+    logic [55:0] back;
+    bytes = '{8'd0, 8'h00, address, 8'h00, 8'h00, 8'h00, 8'h00};
+    values.delete();
+    send(bytes, count);
+    if (returned.size() != count) begin
+      errors++;
+      $display("ERROR ring cycle %0d: %0d of %0d back-to-back reads of address %h came back", ring_cycle, returned.size(),
+               count, address);
+    end
+    while (returned.size() > 0) begin
+      back = returned.pop_front();
+      if (back[55:48] != 8'hff || back[47:40] != 8'h02 || back[39:32] != address) begin
+        errors++;
+        $display("ERROR ring cycle %0d: back-to-back read came back with hop %h, command %h, address %h", ring_cycle,
+                 back[55:48], back[47:40], back[39:32]);
+      end
+      values.push_back(back[31:0]);
     end
   endtask
 

@@ -67,6 +67,10 @@ package sbuf_scoreboard;
     int bank_of[int];
     underrun_event underruns[$];
 
+    // arrivals of cells taken while ECC_INJECT was changing, by what they showed
+    int unsure_clean_last;
+    int unsure_poisoned_first;
+
     // notices to one bank in consecutive cycles
     int run_bank;
     int run_length;
@@ -93,6 +97,8 @@ package sbuf_scoreboard;
       run_bank = -1;
       run_length = 0;
       run_last = -10;
+      unsure_clean_last = -1;
+      unsure_poisoned_first = -1;
       link_reset();
     endfunction
 
@@ -325,6 +331,9 @@ package sbuf_scoreboard;
       end
 
       item = model.expected[port][candidate][0];
+      if (!item.stomp && item.payload.poisoned_unsure) begin
+        settle_poison(item.payload, stomp && read);
+      end
       if (item.stomp) begin
         if (!stomp) begin
           error($sformatf("port %0d: cell (header %h) where packet tag %0d ends with a stomp", port, header, item.tag));
@@ -394,6 +403,17 @@ package sbuf_scoreboard;
       last_transfer[port] = label;
     endfunction
 
+    function void settle_poison(cell_record payload, bit poisoned);
+      payload.poisoned = poisoned;
+      payload.poisoned_unsure = 0;
+      if (poisoned && (unsure_poisoned_first < 0 || payload.arrival < unsure_poisoned_first)) begin
+        unsure_poisoned_first = payload.arrival;
+      end
+      if (!poisoned && payload.arrival > unsure_clean_last) begin
+        unsure_clean_last = payload.arrival;
+      end
+    endfunction
+
     function void count_corrected(cell_record payload);
       if (payload.corrected) begin
         model.corrected_reads++;
@@ -420,7 +440,7 @@ package sbuf_scoreboard;
         item = model.expected[port][candidate][0];
         if (item.stomp || !item.payload.start) continue;
         if (stomp) begin
-          if (read && item.payload.poisoned) return candidate;
+          if (read && (item.payload.poisoned || item.payload.poisoned_unsure)) return candidate;
         end else if (!item.payload.poisoned && item.payload.data == data && item.payload.header == header) begin
           return candidate;
         end
@@ -515,6 +535,10 @@ package sbuf_scoreboard;
       while (model.expected[port][candidate].size() > 0 && model.expected[port][candidate][0].tag == suppress_tag[port]) begin
         egress_item item;
         item = model.expected[port][candidate].pop_front();
+        if (!item.stomp && item.payload.poisoned_unsure) begin
+          error($sformatf("port %0d: suppressed cell number %0d was taken while ECC_INJECT was changing, so its read is unknown",
+                          port, item.payload.number));
+        end
         if (item.stomp) begin
           if (candidate >= 4) end_copy(candidate - 4, suppress_tag[port]);
           suppress[port] = -1;

@@ -12,6 +12,10 @@ module sbuf_tb;
   // since neither has a measured figure yet (one microsecond, 250 ring cycles)
   localparam int SETTLE = 1000;
 
+  // cycles from a core reset's release by which every writable register is
+  // back in the core
+  localparam int RESEND = 100;
+
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] QUANTUM = 8'h01;
   localparam logic [7:0] UNDERRUN = 8'h02;
@@ -66,6 +70,7 @@ module sbuf_tb;
   int poison_word = 3;
   int feed_length = 96;
   int feed_next = 0;
+  int feed_class = -1;
   logic [31:0] random_state = 32'h2545_f491;
 
   // pin log for directed sequences
@@ -304,7 +309,8 @@ module sbuf_tb;
     return tag;
   endfunction
 
-  // crossbar kept busy with packets for every port and unicast class
+  // crossbar kept busy with packets for every port and unicast class, or for
+  // one class on every port when feed_class is set
   task automatic feed();
     while (feeding) begin
       @(negedge clk);
@@ -312,7 +318,7 @@ module sbuf_tb;
         int queue;
         queue = (feed_next * 5) % 16;
         feed_next++;
-        void'(send_packet(queue % 4, queue / 4, feed_length, 0, 4'b0));
+        void'(send_packet(queue % 4, feed_class < 0 ? queue / 4 : feed_class, feed_length, 0, 4'b0));
       end
     end
   endtask
@@ -778,6 +784,140 @@ module sbuf_tb;
     census(1);
     drain(3000);
     check_status();
+
+    short_resets();
+    status_resets();
+    check_status();
+  endtask
+
+  // Core resets of two and three cycles, each at the four phases of clk
+  // against ring_clk, with ECC_INJECT written 2 before each. After that write
+  // ECC_INJECT is the last register of the resend, so the first cell taken
+  // with the double-bit error dates the whole resend. A late second cell
+  // then shows that the core has UNDERRUN back too.
+  task automatic short_resets();
+    realtime ring_edge;
+    real phase_ns;
+    int release_cycle;
+    int resend;
+    int longest;
+    watchdog = cycle + 30000;
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge ring_clk);
+    if ($realtime - ring_edge != 4.0) begin
+      fail($sformatf("ring_clk period is %0.3f ns, the short resets are for 4 ns", $realtime - ring_edge));
+    end
+    ring_write(UNDERRUN, 32'd48637);
+    wait_cycles(SETTLE);
+    model.underrun_limit = 48637;
+    feed_length = 64;
+    feed_class = 0;
+    longest = -1;
+
+    for (int length = 2; length <= 3; length++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        feeding = 1;
+        fork
+          feed();
+        join_none
+        model.poison_unsure = 1;
+        ring_write(ECC_INJECT, 32'h2);
+        wait_cycles(150);
+        model.inject = 2;
+        model.poison_unsure = 0;
+        wait_cycles(200);
+
+        @(posedge ring_clk);
+        ring_edge = $realtime;
+        @(negedge clk);
+        wait_cycles(phase);
+        phase_ns = $realtime - ring_edge;
+        rst_n = 0;
+        wait_cycles(length);
+        rst_n = 1;
+        release_cycle = cycle;
+        model.inject = 0;
+        model.poison_unsure = 1;
+        wait_ready(3000);
+        board.unsure_clean_last = -1;
+        board.unsure_poisoned_first = -1;
+        while (cycle < release_cycle + RESEND) @(negedge clk);
+        model.inject = 2;
+        model.poison_unsure = 0;
+        wait_cycles(1000);
+        feeding = 0;
+        drain(4000);
+
+        if (board.unsure_poisoned_first < 0) begin
+          fail($sformatf("core reset of %0d cycles at %0.1f ns after a ring_clk edge: no cell taken in the %0d cycles after the release had the double-bit error",
+                         length, phase_ns, RESEND));
+        end else begin
+          resend = board.unsure_poisoned_first - release_cycle;
+          $display("core reset of %0d cycles at %0.1f ns after a ring_clk edge: first cell with the double-bit error taken %0d cycles after the release, last one without %0d",
+                   length, phase_ns, resend, board.unsure_clean_last < 0 ? -1 : board.unsure_clean_last - release_cycle);
+          if (board.unsure_clean_last > board.unsure_poisoned_first) begin
+            fail($sformatf("a cell taken %0d cycles after the release had no double-bit error, one taken after %0d had",
+                           board.unsure_clean_last - release_cycle, resend));
+          end
+          if (resend > longest) longest = resend;
+        end
+
+        ring_write(ECC_INJECT, 32'h0);
+        wait_cycles(150);
+        model.inject = 0;
+        underrun_probe(phase);
+      end
+    end
+    feed_class = -1;
+    figure_count("core_reset_resend_cycles", longest);
+  endtask
+
+  // a packet whose second cell comes 100 cycles after the first one's grant,
+  // past the default UNDERRUN and well inside the one written
+  task automatic underrun_probe(int port);
+    int tag;
+    int waited;
+    int stomps;
+    stomps = board.underruns.size();
+    tag = next_tag++;
+    push_cell(tag, 0, 1, 0, 128, port, 4'b0, 1, 0, 0, 0, 0);
+    waited = 0;
+    while (!(egr_grant_valid && egr_grant_port == 2'(port)) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("no grant notice for the first cell of the underrun probe on port %0d", port));
+    end
+    wait_cycles(100);
+    push_cell(tag, 1, 0, 1, 128, port, 4'b0, 1, 0, 0, 0, 0);
+    drain(1000);
+    if (board.underruns.size() != stomps) begin
+      fail($sformatf("port %0d stomped a packet whose second cell came 100 cycles late, with UNDERRUN written %0d",
+                     port, model.underrun_limit));
+    end
+  endtask
+
+  // Core resets with the time from one release to the next reset growing in
+  // 1 ns steps across a 24 ns round of the status handshake, so that several
+  // come between an acknowledge and the fall of its request, which the
+  // crossing's status_data_held watches. Cells with bad parity keep DROPS and
+  // PARITY_ERRORS from zero.
+  task automatic status_resets();
+    watchdog = cycle + 8000;
+    for (int step = 0; step < 24; step++) begin
+      @(negedge clk);
+      rst_n = 0;
+      wait_cycles(2 + step % 3);
+      rst_n = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        push_cell(next_tag, 0, 1, 1, 64, port, 4'b0, 0, 0, 1, 1, 0);
+        next_tag++;
+      end
+      wait_cycles(117 + step);
+    end
+    drain(2000);
   endtask
 
   function automatic bit crossbar_in_packet();
@@ -899,6 +1039,52 @@ module sbuf_tb;
     expect_status(ECC_ERRORS, settled, "ECC_ERRORS after traffic written with the default ECC_INJECT");
     expect_status(DROPS, 32'h0, "DROPS");
     expect_status(PARITY_ERRORS, 32'h0, "PARITY_ERRORS");
+
+    whole_sample_reads();
+  endtask
+
+  // Cells with a bad header parity bit and a bad data parity bit come one a
+  // cycle, so both halves of PARITY_ERRORS count together, while the register
+  // is read back to back. Each read must keep the halves as far apart as
+  // before, and none may be lower than the read before it.
+  task automatic whole_sample_reads();
+    logic [31:0] start_value;
+    logic [31:0] previous;
+    logic [31:0] values[$];
+    int split;
+    int lower;
+    ring_read(PARITY_ERRORS, start_value);
+    for (int index = 0; index < 4400; index++) begin
+      push_cell(next_tag, 0, 1, 1, 64, index % 4, 4'b0, 0, 0, 1, 1, 0);
+      next_tag++;
+    end
+    wait_cycles(20);
+    u_ring.read_stream(PARITY_ERRORS, 144, values);
+
+    split = 0;
+    lower = 0;
+    previous = start_value;
+    foreach (values[index]) begin
+      if (values[index][31:16] - values[index][15:0] != start_value[31:16] - start_value[15:0]) begin
+        split++;
+        fail($sformatf("PARITY_ERRORS read %0d of a back-to-back run gave %h, after %h: halves from two samples", index,
+                       values[index], previous));
+      end
+      if (values[index][31:16] < previous[31:16] || values[index][15:0] < previous[15:0]) begin
+        lower++;
+        fail($sformatf("PARITY_ERRORS read %0d of a back-to-back run gave %h, lower than the read before, %h", index,
+                       values[index], previous));
+      end
+      previous = values[index];
+    end
+    if (values.size() == 0 || values[values.size() - 1] == values[0]) begin
+      fail("PARITY_ERRORS did not count during the back-to-back reads");
+    end
+    $display("PARITY_ERRORS read %0d times back to back from %h to %h: %0d split between samples, %0d lower than the read before",
+             values.size(), values.size() > 0 ? values[0] : 32'h0, previous, split, lower);
+    drain(6000);
+    expect_status(DROPS, model.ring_read(DROPS), "DROPS after the back-to-back reads");
+    expect_status(PARITY_ERRORS, model.ring_read(PARITY_ERRORS), "PARITY_ERRORS after the back-to-back reads");
   endtask
 
   // cells written around the ring reset may or may not carry the single error,
