@@ -342,6 +342,16 @@ Changes made after the review, each with the run that called for it.
        ``status_data`` is loaded once as the request arrives.
      - ``core_reset`` (core resets swept across a status handshake) and
        ``full``, with the crossing's assertion ``status_data_held``
+   * - L10
+     - Scan stitching joined each flip-flop to the next in location order, so
+       five of the slice's eight synchroniser first stages also drove the scan
+       input of an unrelated flip-flop up to 8.3 um away, a load on the node
+       that must resolve metastability.
+     - moderate
+     - Each second stage follows its own first stage in the chain, and the
+       two are never cut between chains.
+     - ``make own-sync-chains`` on the stitched slice (fails on the earlier
+       stitching, and on its bad case)
 
 Budget notes
 ------------

@@ -558,7 +558,7 @@ directed simulation of the ring node.
    * - resend after a core reset
      - cycle 0 of ``clk``
      - all core copies equal to the ring registers
-     - about 65 ns
+     - about 65 ns, and up to 74 cycles of ``clk`` after a reset of two or three cycles (``bench_core_reset_resend_cycles``)
    * - status sample
      - a counter's change in the core
      - the new value readable on the ring
