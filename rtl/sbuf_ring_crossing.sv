@@ -106,10 +106,24 @@ module sbuf_ring_crossing
     end
   end
 
+  // Assertions are held off until the first reset has ended, since every
+  // register starts with an arbitrary value, the status acknowledge has no
+  // reset and the request is known only once the ring reset has acted.
+  // Synthesis removes the flags along with the assertion.
+  logic reset_seen = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
+      reset_done <= 1'b1;
+  end
+
   // From the acknowledge until the request falls the ring node may capture
   // status_data, so the acknowledge and the data hold there, through a core
   // reset too.
-  status_data_held: assert property (@(posedge clk)
+  status_data_held: assert property (@(posedge clk) disable iff (!reset_done)
     !($past(status_request && status_acknowledge) && status_request) || (status_acknowledge && $stable(status_data)));
 
 endmodule
