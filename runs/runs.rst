@@ -650,6 +650,51 @@ The run records give the paths and the reasons.
      - not routed
      - not routed
      - not read; 216 endpoints within 20 ps of failing against 580 on place 9
+   * - bank rebuild at 2a5ac5d, four threads (detailed routing on fourteen); sign-off at 08a6fde
+     - bank
+     - whole flow from synthesis to views on an empty build folder (about 57 minutes); views identical to ``views/sbuf_bank``
+     - +2.58 (sign-off)
+     - 0
+     - +2.73 (sign-off)
+     - 0
+     - 0 router markers
+     - not read
+   * - slice place 10, RTL of de04e16 (L6 to L10), stage scripts of f6b99f0
+     - slice
+     - detailed placement, repaired (531 s)
+     - +0.5
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 187,961, macros included
+   * - slice clock tree 10
+     - slice
+     - clock tree, repaired (594 s)
+     - -7.1
+     - -12.6
+     - +10.1
+     - not routed
+     - not routed
+     - 188,219, macros included
+   * - slice global route 10, :doc:`sbuf_slice_route`
+     - slice
+     - global route, repaired (1,457 s)
+     - -2.8
+     - -2.8
+     - +10.0
+     - 0
+     - not routed
+     - 188,334, macros included
+   * - slice route 10, fourteen threads (second attempt; the first was killed for lack of memory)
+     - slice
+     - detailed routing, unfinished at the landing (18 passes)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 154 violations after the fifteenth and sixteenth passes, all in one 8 x 3.5 um box at the west edge in the fifteenth's report; 1,025 after the eighteenth
+     - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -720,3 +765,17 @@ run's layout (1.72% and 1.41% against 2.97% and 2.47%), and the seventh
 run reached the end of global route at -22.2 ps (TNS -511.8 ps) in a build
 folder of its own; its detailed routing stopped on two M3 shorts to VDD
 that its marker repair did not clear (:doc:`sbuf_slice_route`).
+
+The next session found the build folder gone and rebuilt the bank from
+synthesis (views identical to the committed ones; ``signoff run
+signoff/sbuf_bank.toml -j 3 --record`` at commit 08a6fde: ``SIGNOFF OPEN
+sbuf_bank (not signed off): 27 passed; open: mutants``, setup +2.581 ps,
+hold +2.731 ps, 61.866 mW). The slice's tenth run, with the registered
+port requests and the ring crossing's changes, ended global route at
+-2.8 ps; its detailed routing was first killed for lack of memory and,
+started again, had not converged when the session ended
+(:doc:`sbuf_slice_route`). An earlier attempt of the bank's sign-off failed
+its gate-level runs on the new assertion ``status_data_held``, which fired
+from a random start before any reset; the assertion now waits for the first
+reset to end.
+

@@ -12,41 +12,41 @@ hardened once and placed eight times.
 
 The design is not signed off. The bank is routed to GDS and its whole
 `signoff run` passes every check but the mutants, which stay open: rebuilt
-from synthesis on an empty build folder at commit 6a4943e, it gave
-`SIGNOFF OPEN sbuf_bank (not signed off): 27 passed; open: mutants`, setup
-+2.581 ps and hold +2.731 ps, the figures of run P in `runs/signoff.csv`.
-That rebuild's timing views differed from the committed ones (pin
-capacitances up to 40%), so `views/sbuf_bank` now holds its views.
+from synthesis on an empty build folder (stage scripts and bank RTL of
+commit 2a5ac5d) and signed off at commit 08a6fde, it gave `SIGNOFF OPEN
+sbuf_bank (not signed off): 27 passed; open: mutants`, setup +2.581 ps and
+hold +2.731 ps, the figures of run P in `runs/signoff.csv`, and its timing
+views and abstract came out identical to those in `views/sbuf_bank`.
 
 The slice's latest whole sign-off is of its seventh run (RTL of commit
 e39895b): `SIGNOFF FAIL sbuf_slice (not signed off): 24 passed; failed:
 levels, record; open: rtl, ir, slack, electrical`, with setup -78.1 ps at SS,
 DRC, LVS, routing, equivalence and the gate-level runs passing
-(runs/sbuf_slice_route.rst). Its eighth run, with wire capacitance fitted
-to the extracted layout at global route, missed setup by 52.7 ps. The
-ninth run, on the mended grid, swaps the cells of the failing paths to
-SLVT at global route and repairs once more there, which left -3.8 ps on
-the estimate; its detailed routing kept two 3 nm M3 shorts of one net
-with a VDD via pad, so the route stage stopped. Read by hand on that
-database, the extracted layout misses setup by 34.9 ps, and by 20.4 ps
-(TNS -618.4 ps) after the new swap stage after routing, with hold +3.7 ps
-and 99.2 ps of skew over both levels. `signoff run --only
-slack,electrical,ir,power` on that final database, with the rebuilt bank
-views, passes the static drop on the mended grid (VDD 1.91%, VSS 1.54%)
-and misses setup by 39.1 ps, on a path into a bank whose rebuilt view the
-layout did not yet use, with 153 pins over the slew limit at SS.
+(runs/sbuf_slice_route.rst). The ninth run, with SLVT swaps at global route
+and after routing, missed setup by 20.4 ps inside the top on a database
+with two router markers, read by hand, and `signoff run --only
+slack,electrical,ir,power` on it passed the static drop (VDD 1.91%, VSS
+1.54%) and missed setup by 39.1 ps into a bank, with 153 pins over the slew
+limit at SS.
 
-The scheduler now forms each port's request a cycle ahead (finding L6 of
-`doc/design_review.rst`), so that the grant no longer passes the candidate
-multiplexers. It passes every bench run and cuts the slice's endpoints
-within 20 ps of failing at placement from 580 to 216, but has not been
-routed. Every figure below names the run that made it.
+The tenth run carries the registered port requests (finding L6 of
+`doc/design_review.rst`) and the ring crossing's changes (L7 to L10: `core_up`
+returned low by the ring node, whole-sample ring reads, the status sample held
+across a core reset, synchroniser pairs kept together in the scan chains). It
+ended global route at -2.8 ps (TNS -2.8 ps) and +10.0 ps of hold, with no
+overflow. Its detailed routing had not converged when this was committed
+(the fifteenth of its 25 passes left 154 violations, all in one 8 by
+3.5 um box of dense logic and hold buffers at the die's west edge, and the
+eighteenth 1,025), so it has no
+routed result and no sign-off. Flat timing on its global-route estimate
+reads hold at SS of +30.4 ps overall and over 60 ps across the bank
+boundary. Every figure below names the run that made it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -20.4 ps, hold +3.7 ps (slice run 9 with two router markers, swap and final stages by hand, not signed off); -52.7 ps and +6.0 ps (slice run 8, `signoff run --only slack`); run 7's whole `signoff run` -78.1 ps and +4.6 ps, flat timing across both levels -78.1 ps and +3.3 ps | bank `signoff run` on the rebuild at 6a4943e; slice runs 7 to 9, runs/sbuf_slice_route.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -20.4 ps, hold +3.7 ps (slice run 9 with two router markers, swap and final stages by hand, not signed off); -52.7 ps and +6.0 ps (slice run 8, `signoff run --only slack`); run 7's whole `signoff run` -78.1 ps and +4.6 ps, flat timing across both levels -78.1 ps and +3.3 ps; slice run 10 at global route -2.8 ps and +10.0 ps | bank `signoff run` at 08a6fde; slice runs 7 to 10, runs/sbuf_slice_route.rst |
 | sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
 | single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
 | read latency, grant to egress | 9 cycles | 8, also on the bank's gate-level netlists | bench `+test=workload`, bank gatesim |
@@ -81,18 +81,33 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   second repair round there, and SLVT swaps after routing with every wire
   kept (ninth run, -20.4 ps, TNS -618.4 ps, read by hand on a database with
   two router markers) have closed most of it. The registered port
-  requests (L6) shorten the grant paths themselves and have not been
-  routed. The fuller repair stage after routing (`make slice-eco`) has
+  requests (L6) shorten the grant paths themselves; the tenth run, which
+  carries them, reached -2.8 ps at global route against the ninth run's
+  -3.8 ps, and its routed timing is not known yet. The fuller repair stage after routing (`make slice-eco`) has
   never finished a run: the sixth run's repair lost its gains when every
   net was routed again.
 - The ninth run's route stage stopped on two 3 nm M3 shorts between one
   net and the edge of a VDD via stack's M3 pad in the top column, which
   the router's repair with a blockage on each marker's box did not clear
-  (the seventh run met the same kind). No `5_2_route.odb` was written, so
-  no final database of the ninth run exists in the build folder and none
-  has been signed off.
+  (the seventh run met the same kind). The repair now blocks every supply
+  shape on the marker's layer within a pitch of the marker, grown by one
+  pitch and then by three; the blockage was computed at the ninth run's
+  boxes on the power grid (43.611 to 43.773 um by 175.444 to 175.553 um
+  for the first), but no routing run has yet met a marker with it.
+- The tenth run's detailed routing stalled in one box at the die's west
+  edge where cells fill 79% of the area (hold buffers of the ingress inputs
+  among them); the next run must spread it before routing.
 - Slice run 9's skew over both levels is 99.2 ps at SS in its final stage
   report, 0.8 ps inside the limit.
+- Flat timing now judges hold at SS as well as at FF, in both modes
+  (`make own-flat-timing`, bad case `own-flat-hold-bad`), but has not yet
+  run on a routed layout, so flat hold at SS across the bank boundary is
+  unknown.
+- After a core reset of two or three cycles the core's copies of the
+  writable registers return up to 74 cycles after the release
+  (`bench_core_reset_resend_cycles`), since `core_up` waits for the ring
+  node to return it low; only `PARITY_ERRORS` is read back to back in the
+  bench, and `DROPS` and `ECC_ERRORS` pass the same path unread that way.
 - The scheduler's registered requests leave one new mutant survivor
   (`view_pending` stuck at 1 in `list_empty`, which now feeds only the
   underrun timer); the bench does not see the timer count while a
@@ -110,7 +125,11 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   On the ninth run's machine the stages from placement to the end of the
   route stage took about three hours (placement 14 minutes, tree 24,
   global route 38, route stage 100), beside a bank rebuild of about 50
-  minutes.
+  minutes. The tenth run took 9, 10 and 24 minutes to the end of global
+  route. Its first route stage was killed by the kernel for lack of memory
+  after 62 minutes while test compilations ran beside it (the router
+  peaked at 26.1 GB of the machine's 47), so detailed routing must run
+  with little else beside it.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
@@ -147,8 +166,9 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   fail. A grant register ahead of the row launch (the architecture's spare
   read cycle) would reach only the 28 failing row launch endpoints, since
   the rest end in the queue manager and the allocator. The registered port
-  requests (L6) followed, with the bench's figures unchanged; the RTL
-  freeze waits for a routed run of them.
+  requests (L6) followed, with the bench's figures unchanged, and then the
+  ring crossing's changes (L7 to L9); the RTL freeze waits for the tenth
+  run's routed result.
 
 ## Using it
 
