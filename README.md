@@ -98,7 +98,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   edge where cells fill 79% of the area (hold buffers of the ingress inputs
   among them); the next run must spread it before routing.
 - Slice run 9's skew over both levels is 99.2 ps at SS in its final stage
-  report, 0.8 ps inside the limit.
+  report, 0.8 ps inside the limit. On the tenth run's global-route
+  estimate `make own-clock-tree` reads 104.3 ps, over the limit: the banks'
+  clock pins spread 15.6 ps between positions on top of each bank's own
+  88.6 ps, and the latest sink is at 594.2 ps against the 600 ps limit.
 - Flat timing now judges hold at SS as well as at FF, in both modes
   (`make own-flat-timing`, bad case `own-flat-hold-bad`), but has not yet
   run on a routed layout, so flat hold at SS across the bank boundary is
