@@ -688,7 +688,7 @@ The run records give the paths and the reasons.
      - 188,334, macros included
    * - slice route 10, fourteen threads (second attempt; the first was killed for lack of memory)
      - slice
-     - detailed routing, unfinished at the landing (18 passes)
+     - detailed routing, stopped by hand in its nineteenth pass
      - not extracted
      - not extracted
      - not extracted
@@ -773,7 +773,7 @@ sbuf_bank (not signed off): 27 passed; open: mutants``, setup +2.581 ps,
 hold +2.731 ps, 61.866 mW). The slice's tenth run, with the registered
 port requests and the ring crossing's changes, ended global route at
 -2.8 ps; its detailed routing was first killed for lack of memory and,
-started again, had not converged when the session ended
+started again, had not converged after eighteen passes and was stopped
 (:doc:`sbuf_slice_route`). An earlier attempt of the bank's sign-off failed
 its gate-level runs on the new assertion ``status_data_held``, which fired
 from a random start before any reset; the assertion now waits for the first

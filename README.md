@@ -34,7 +34,7 @@ The tenth run carries the registered port requests (finding L6 of
 returned low by the ring node, whole-sample ring reads, the status sample held
 across a core reset, synchroniser pairs kept together in the scan chains). It
 ended global route at -2.8 ps (TNS -2.8 ps) and +10.0 ps of hold, with no
-overflow. Its detailed routing had not converged when this was committed
+overflow. Its detailed routing had not converged when it was stopped
 (the fifteenth of its 25 passes left 154 violations, all in one 8 by
 3.5 um box of dense logic and hold buffers at the die's west edge, and the
 eighteenth 1,025), so it has no
