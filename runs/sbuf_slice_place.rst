@@ -10,7 +10,7 @@ is at the slow corner with ideal clocks, derates and the setup uncertainty.
 .. image:: sbuf_slice_place.png
    :width: 600
 
-The picture has since been drawn again from the fourth placement
+The picture has since been drawn again from the tenth run's placement
 (:doc:`sbuf_slice_route`), with the row registers in three columns and the
 column partly kept free beside each west bank's crowded pins during global
 placement.

@@ -13,7 +13,7 @@ hardened once and placed eight times.
 The design is not signed off. The bank is routed to GDS and its whole
 `signoff run` passes every check but the mutants, which stay open: rebuilt
 from synthesis on an empty build folder (stage scripts and bank RTL of
-commit 2a5ac5d) and signed off at commit 08a6fde, it gave `SIGNOFF OPEN
+commit 2a5ac5d), with its `signoff run --record` made at commit 08a6fde, it gave `SIGNOFF OPEN
 sbuf_bank (not signed off): 27 passed; open: mutants`, setup +2.581 ps and
 hold +2.731 ps, the figures of run P in `runs/signoff.csv`, and its timing
 views and abstract came out identical to those in `views/sbuf_bank`.
@@ -34,11 +34,10 @@ The tenth run carries the registered port requests (finding L6 of
 returned low by the ring node, whole-sample ring reads, the status sample held
 across a core reset, synchroniser pairs kept together in the scan chains). It
 ended global route at -2.8 ps (TNS -2.8 ps) and +10.0 ps of hold, with no
-overflow. Its detailed routing had not converged when it was stopped
-(the fifteenth of its 25 passes left 154 violations, all in one 8 by
-3.5 um box of dense logic and hold buffers at the die's west edge, and the
-eighteenth 1,025), so it has no
-routed result and no sign-off. Flat timing on its global-route estimate
+overflow. Its detailed routing had not converged when it was stopped (the
+fifteenth of its 25 passes left 154 violations, all in one 8 by 3.5 um box
+of dense logic and hold buffers in the top column at the die's west edge,
+and the eighteenth 1,025), so it has no routed result and no sign-off. Flat timing on its global-route estimate
 reads hold at SS of +30.4 ps overall and over 60 ps across the bank
 boundary. Every figure below names the run that made it.
 
@@ -83,8 +82,8 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   two router markers) have closed most of it. The registered port
   requests (L6) shorten the grant paths themselves; the tenth run, which
   carries them, reached -2.8 ps at global route against the ninth run's
-  -3.8 ps, and its routed timing is not known yet. The fuller repair stage after routing (`make slice-eco`) has
-  never finished a run: the sixth run's repair lost its gains when every
+  -3.8 ps, and its routed timing is not known yet. The fuller repair
+  stage after routing (`make slice-eco`) has never finished a run: the sixth run's repair lost its gains when every
   net was routed again.
 - The ninth run's route stage stopped on two 3 nm M3 shorts between one
   net and the edge of a VDD via stack's M3 pad in the top column, which
@@ -94,8 +93,8 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   pitch and then by three; the blockage was computed at the ninth run's
   boxes on the power grid (43.611 to 43.773 um by 175.444 to 175.553 um
   for the first), but no routing run has yet met a marker with it.
-- The tenth run's detailed routing stalled in one box at the die's west
-  edge where cells fill 79% of the area (hold buffers of the ingress inputs
+- The tenth run's detailed routing stalled in one box of the top column at
+  the die's west edge, where cells fill 79% of the area (hold buffers of the ingress inputs
   among them); the next run must spread it before routing.
 - Slice run 9's skew over both levels is 99.2 ps at SS in its final stage
   report, 0.8 ps inside the limit. On the tenth run's global-route
@@ -104,8 +103,9 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   88.6 ps, and the latest sink is at 594.2 ps against the 600 ps limit.
 - Flat timing now judges hold at SS as well as at FF, in both modes
   (`make own-flat-timing`, bad case `own-flat-hold-bad`), but has not yet
-  run on a routed layout, so flat hold at SS across the bank boundary is
-  unknown.
+  run on a routed layout. On the tenth run's global-route estimate it
+  reads +30.4 ps at SS, with over 60 ps across the bank boundary, and
+  -7.9 ps at FF on three ingress inputs.
 - After a core reset of two or three cycles the core's copies of the
   writable registers return up to 74 cycles after the release
   (`bench_core_reset_resend_cycles`), since `core_up` waits for the ring
