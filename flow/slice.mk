@@ -103,7 +103,7 @@ slice-cts: $(SLICE)/4_cts.odb
 
 # global route, with repair on its estimate
 $(SLICE)/global_route.hash: $(SLICE)/cts.hash FORCE
-	$(call stamp,$(SLICE)/cts.hash flow/slice/setup.tcl flow/slice/clock.tcl flow/slice/slvt.tcl flow/slice/global_route.tcl,)
+	$(call stamp,$(SLICE)/cts.hash flow/slice/setup.tcl flow/slice/cells.tcl flow/slice/clock.tcl flow/slice/slvt.tcl flow/slice/global_route.tcl,)
 
 $(SLICE)/5_1_global_route.odb: $(SLICE)/global_route.hash | $(SLICE)/4_cts.odb
 	$(call slice_stage,global_route)

@@ -37,3 +37,25 @@ if {[info exists ::env(SLICE_NETLIST)]} {
   close $file
   count_cells [lmap master $masters { string trim $master }]
 }
+
+# signal pins in 5 um tiles of standard cells, by each cell's centre
+# In the tenth run the detailed router kept its last 154 markers where two
+# neighbouring tiles held 629 and 635 pins (runs/sbuf_slice_route.rst); most
+# of the column's tiles held 300 to 450.
+proc report_pin_density {limit} {
+  set tile [ord::microns_to_dbu 5.0]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $tile * 5}] [expr {([$box yMin] + [$box yMax]) / 2 / $tile * 5}]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+      dict incr counts $key
+    }
+  }
+  set over [dict filter $counts script {key count} { expr {$count > $limit} }]
+  puts [format "signal pins in 5 um tiles: most %d; %d tiles over %d:%s" \
+    [tcl::mathfunc::max 0 {*}[dict values $counts]] [dict size $over] $limit \
+    [join [lmap {key count} [lsort -stride 2 -index 1 -integer -decreasing $over] { format " %s um %d" [join $key ,] $count }] ""]]
+}

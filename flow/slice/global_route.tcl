@@ -1,4 +1,5 @@
 source flow/slice/setup.tcl
+source flow/slice/cells.tcl
 set ::clock_tree_built 1
 read_slice 4_cts
 set block [ord::get_db_block]
@@ -143,6 +144,7 @@ dict for {kind lengths} $kinds {
 close $file
 
 # reports
+report_pin_density 550
 source flow/slice/clock.tcl
 set file [open $build/reports/5_1_clock.txt w]
 clock_report $file

@@ -17,11 +17,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # those pins (below). The third run put other logic there as well, to 77%
 # to 83% of cell area in 10 um tiles, and its detailed routing kept all of
 # its 6,035 markers after six passes in that box. A partial blockage over
-# each such stretch, 25 um deep, holds global placement to 20% there, and
-# goes before the registers move in. On the current netlist and run N's
-# bank views that box held 13,144 signal pins and 638 um2 of cells, against
-# 26,758 and 1,102 um2 without the blockages, at -24.85 ps placed with ideal
-# clocks against +0.28 ps.
+# each such stretch holds global placement to 20% there, and goes before the
+# registers move in. It is 15 um deep, which covers the three register
+# columns (below) and the channel. At 25 um deep, in the tenth run, the
+# stretch's other logic moved west instead, to 76% to 91% of cell area and
+# up to 635 signal pins in 5 um tiles 5 to 20 um from the die's west edge,
+# while the blocked tiles 25 to 35 um from it held 6% to 32%, and the
+# router's last 154 markers stayed in that west box.
+set blockage_depth 15.0
 set bank_west [[$block getDieArea] xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}] }
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
   if {![llength $crowded]} continue
   set y0 [expr {[lindex $crowded 0] * $band}]
   set y1 [expr {([lindex $crowded end] + 1) * $band}]
-  lappend crowded_blockages [create_blockage -region [list [ord::dbu_to_microns [expr {$bank_west - [ord::microns_to_dbu 25.0]}]] \
+  lappend crowded_blockages [create_blockage -region [list [ord::dbu_to_microns [expr {$bank_west - [ord::microns_to_dbu $blockage_depth]}]] \
     [ord::dbu_to_microns $y0] [ord::dbu_to_microns $bank_west] [ord::dbu_to_microns $y1]] -max_density 20]
   puts [format "crowded edge of %s: %.1f to %.1f um" [$inst getName] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
@@ -392,6 +395,7 @@ foreach inst [$block getInsts] {
 puts [format "west of the banks: %.0f um2 of cells and taps in %.0f um2 of rows, %.1f%%" \
   $used $row_area [expr {100.0 * $used / $row_area}]]
 
+report_pin_density 550
 report_design_area
 report_worst_slack -max
 report_tns
