@@ -144,7 +144,7 @@ slice-eco: $(SLICE)/5_3_eco.odb
 
 # flavour swaps alone on the extracted layout, every wire kept
 $(SLICE)/swap.hash: $(SLICE)/extract.hash FORCE
-	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/slvt.tcl flow/slice/swap.tcl,)
+	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/clock.tcl flow/slice/slvt.tcl flow/slice/swap.tcl,)
 
 $(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.spef
 	$(call slice_stage,swap)

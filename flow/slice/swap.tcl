@@ -13,6 +13,60 @@ unset_case_analysis [get_ports scan_en]
 write_timing_report 5_3_swap_extracted
 elapsed "extracted timing" 1
 
+# bank clock taps
+# The westmost branch point of the trunk also drives the column's run and
+# two reset taps, so its bank taps come out later than the others: on the
+# eleventh run's global-route estimate the banks' clock pins arrived at
+# 361.3, 355.2, 351.6 and 351.3 ps by position at SS, and `make
+# own-clock-tree` read 101.5 ps of skew over both levels, of which 10 ps is
+# that spread. A tap buffer moved from SLVT to LVT, which keeps its
+# footprint and wires, arrives about 10 ps later there (361.6 and 361.3 ps
+# for positions 2 and 3). Each tap whose banks' pins arrive more than half
+# that before the latest bank's is moved, unless hold then fails.
+source flow/slice/clock.tcl
+proc bank_tap_arrivals {} {
+  ::clock_arrival::measure clk
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sbuf_bank"} continue
+    set tap [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set arrival [dict get [pin_arrival [$inst getName]/clk] slow]
+    if {![dict exists $found [$tap getName]] || $arrival > [dict get $found [$tap getName]]} {
+      dict set found [$tap getName] $arrival
+    }
+  }
+  return $found
+}
+set arrivals [bank_tap_arrivals]
+if {[dict size $arrivals] != 4} {
+  error "found [dict size $arrivals] bank clock taps, not four"
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set hold_before [sta::worst_slack -min]
+set moved {}
+dict for {tap arrival} $arrivals {
+  set inst [[ord::get_db_block] findInst $tap]
+  puts [format "bank clock tap %s: pins at %.1f ps, %.1f ps before the latest" $tap $arrival [expr {$latest - $arrival}]]
+  if {$latest - $arrival <= 5.0} continue
+  if {![regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} slower]} continue
+  lappend moved $inst [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $slower]
+}
+set hold_after [sta::worst_slack -min]
+if {[llength $moved] && $hold_after < 0 && $hold_after < $hold_before} {
+  foreach {inst master} $moved {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts [format "bank clock taps left as built: hold %.1f ps after the move" $hold_after]
+} else {
+  dict for {tap arrival} [bank_tap_arrivals] {
+    puts [format "bank clock tap %s: pins at %.1f ps" $tap $arrival]
+  }
+  puts [format "bank clock taps moved to LVT: %d, hold %.1f ps before and %.1f ps after" \
+    [expr {[llength $moved] / 2}] $hold_before $hold_after]
+}
+elapsed "bank clock taps" 1
+
 # flavour swaps alone
 # Every wire of the routed database is kept, so a change of flavour, which
 # keeps the cell's footprint and pins, is the only repair here. The failing
@@ -20,5 +74,8 @@ elapsed "extracted timing" 1
 source flow/slice/slvt.tcl
 slvt_rounds 5
 write_timing_report 5_3_swap
+set file [open $build/reports/5_3_swap_clock.txt w]
+clock_report $file
+close $file
 
 write_db $build/5_3_swap.odb
