@@ -81,6 +81,16 @@ the column's, inside the 30 ps that the bank's budgets allow for it. The
 script adds one delay buffer for about 21 ps, measures each group again
 after every round and stops when a round adds nothing.
 
+A delay buffer is too coarse for the banks' clock pins among themselves,
+and their order changes from the global-route estimate to the extracted
+layout (the eleventh run: 10 ps apart with position 0 latest on the
+estimate, 6.9 ps apart with position 2 latest once extracted). The
+swap stage after routing therefore moves each bank tap whose banks' pins
+arrive more than 5 ps before the latest bank's from SLVT to LVT, which
+keeps the tap's footprint and wires and delays it by about 10 ps at SS,
+and moves it back if hold then fails. On the eleventh run that took taps
+0 and 1 and left the pins 322.8 to 328.6 ps at SS.
+
 The reset registers stand up to 540 um east of the column, each beside
 its bank's ``rst_n`` pin. As sinks of the column's tap they made the column's
 tree span the channel: on the fourth run's placement the top's registers

@@ -35,7 +35,7 @@ define slice_stage
 endef
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-image \
-	slice-cts slice-global-route slice-route slice-eco slice-swap slice-final slice-route-image \
+	slice-cts slice-global-route slice-route slice-eco slice-swap slice-slew slice-final slice-route-image \
 	slice-bumps signoff-slice signoff-slice-early ci-slice-early clean-slice
 
 # synthesis of the top alone
@@ -151,17 +151,28 @@ $(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.spef
 
 slice-swap: $(SLICE)/5_3_swap.odb
 
+# slew repair on the swap stage's database, routing only the nets it changes
+$(SLICE)/slew.hash: $(SLICE)/swap.hash FORCE
+	$(call stamp,$(SLICE)/swap.hash flow/slice/setup.tcl flow/slice/slew.tcl,)
+
+$(SLICE)/5_4_slew.odb: $(SLICE)/slew.hash | $(SLICE)/5_3_swap.odb
+	$(call slice_stage,slew,$(SLICE_ROUTE_THREADS))
+
+slice-slew: $(SLICE)/5_4_slew.odb
+
 # fill, final database, netlist and parasitics
-# The final stage reads the swap stage's database. SLICE_FINAL_FROM=eco
-# takes the fuller repair's instead, and SLICE_FINAL_FROM=route the routed
-# database as it stands; the choice is part of the stage's stamp.
+# The final stage reads the swap stage's database. SLICE_FINAL_FROM=slew
+# takes the slew repair's after it, SLICE_FINAL_FROM=eco the fuller repair's
+# instead, and SLICE_FINAL_FROM=route the routed database as it stands; the
+# choice is part of the stage's stamp.
 SLICE_FINAL_FROM := swap
+SLICE_FINAL_DB_slew := 5_4_slew
 SLICE_FINAL_DB_eco := 5_3_eco
 SLICE_FINAL_DB_route := 5_2_route
 SLICE_FINAL_DB_swap := 5_3_swap
 export SLICE_FINAL_DB := $(SLICE_FINAL_DB_$(SLICE_FINAL_FROM))
 ifeq ($(SLICE_FINAL_DB),)
-$(error SLICE_FINAL_FROM is eco, swap or route, not '$(SLICE_FINAL_FROM)')
+$(error SLICE_FINAL_FROM is slew, eco, swap or route, not '$(SLICE_FINAL_FROM)')
 endif
 
 $(SLICE)/final.hash: $(SLICE)/$(SLICE_FINAL_FROM).hash FORCE

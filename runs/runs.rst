@@ -695,6 +695,51 @@ The run records give the paths and the reasons.
      - 0
      - 154 violations after the fifteenth and sixteenth passes, all in one 8 x 3.5 um box at the west edge in the fifteenth's report; 1,025 after the eighteenth
      - not read
+   * - slice place 11, RTL of 08a6fde, crowded-edge blockage 15 um deep (commit 807585d)
+     - slice
+     - detailed placement, repaired (465 s)
+     - +0.2
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - 187,887, macros included
+   * - slice clock tree 11
+     - slice
+     - clock tree, repaired (416 s)
+     - +1.2
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 188,145, macros included
+   * - slice global route 11, :doc:`sbuf_slice_route`
+     - slice
+     - global route, repaired (1,359 s)
+     - +0.4
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 188,270, macros included
+   * - slice route 11, fourteen threads, alone
+     - slice
+     - detailed routing (4,558 s)
+     - -30.4 (extracted, swap stage)
+     - -86.8
+     - +5.8
+     - 0
+     - 0 router markers after 22 passes
+     - not read
+   * - slice final 11, from the swap stage (bank taps 0 and 1 to LVT, 128 cells to SLVT, commit 16c0fdf), :doc:`sbuf_slice_route`
+     - slice
+     - final and whole ``signoff run`` (swap 133 s, final 179 s, sign-off 2,407 s)
+     - +6.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - sign-off DRC passes
+     - 188,270, macros included (final stage report)
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -779,3 +824,16 @@ its gate-level runs on the new assertion ``status_data_held``, which fired
 from a random start before any reset; the assertion now waits for the first
 reset to end.
 
+
+The next session found the build folder kept. The tenth run's route stage
+had stalled where the crowded-edge blockage pushed the top column's logic
+west; with the blockage 15 um deep instead of 25, the eleventh run (RTL of
+08a6fde) reached the end of global route at +0.4 ps, and its detailed
+routing, run alone, converged with no marker after 22 passes (4,558 s). The
+swap stage now evens the banks' clock pins by moving early bank taps to LVT.
+The whole ``signoff run signoff/sbuf_slice.toml -j 14 --record`` on its
+final database (2,407 s) ended ``SIGNOFF FAIL sbuf_slice (not signed off):
+25 passed; failed: slack; open: rtl, electrical, levels``: every timing item
+met (setup +6.3 ps, hold +5.8 ps) and the slack check failed only on a
+pending row that no longer matched, now removed; DRC, LVS, routing and the
+static drop passed (:doc:`sbuf_slice_route`).

@@ -25,6 +25,7 @@ sbuf_bank,timed_endpoints,17854
 sbuf_bank,wire_length_um,373958
 sbuf_slice,bench_accept_to_grant_max_cycles,6
 sbuf_slice,bench_accept_to_grant_min_cycles,5
+sbuf_slice,bench_core_reset_resend_cycles,74
 sbuf_slice,bench_core_reset_to_first_credit_cycles,46
 sbuf_slice,bench_core_reset_to_ready_cycles,37
 sbuf_slice,bench_drr_multicast_pending_share_percent,50.51
@@ -49,22 +50,22 @@ sbuf_slice,bench_multicast_copy_end_reads_in_flight,2
 sbuf_slice,bench_multicast_copy_start_appends,2
 sbuf_slice,bench_multicast_held_before_last_cell,6
 sbuf_slice,bench_queue_drain_gbps,154.67
-sbuf_slice,bench_random_underrun_stomps,4
+sbuf_slice,bench_random_underrun_stomps,2
 sbuf_slice,bench_read_latency_max_cycles,8
 sbuf_slice,bench_read_latency_spread_cycles,0
 sbuf_slice,bench_ring_first_write_attempts,2
 sbuf_slice,bench_underrun_coincident_arrivals,1
 sbuf_slice,bench_underrun_stomp_cycles,25
-sbuf_slice,cell_area_um2,6629.22
+sbuf_slice,cell_area_um2,6785.25
 sbuf_slice,core_area_um2,210307
 sbuf_slice,die_area_um2,210672
-sbuf_slice,excepted_endpoints,740
+sbuf_slice,excepted_endpoints,744
 sbuf_slice,exceptions,18
-sbuf_slice,hold_slack_ns,0.004622
+sbuf_slice,hold_slack_ns,0.005821
 sbuf_slice,max_delays_ns,5
 sbuf_slice,period_ns,1
-sbuf_slice,power_mw,522.769
-sbuf_slice,setup_slack_ns,-0.07813
-sbuf_slice,synth_cells,41331
-sbuf_slice,timed_endpoints,43998
-sbuf_slice,wire_length_um,658322
+sbuf_slice,power_mw,523.636
+sbuf_slice,setup_slack_ns,0.006326
+sbuf_slice,synth_cells,41637
+sbuf_slice,timed_endpoints,44426
+sbuf_slice,wire_length_um,644862

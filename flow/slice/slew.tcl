@@ -1,0 +1,103 @@
+source flow/slice/setup.tcl
+set ::clock_tree_built 1
+read_slice 5_3_swap
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+set_slice_routing_layers
+
+# slew repair on the extracted layout
+# The eleventh run met setup and hold at sign-off after the swap stage, but
+# 371 pins at SS, 8 at TT and 25 at FF were over the 320 ps slew limit
+# (worst 416.5 ps at g_row[1].u_launch.east_wr_data[303]/D): long nets of
+# the row registers, the capture registers' scan links from QN to the next
+# SI and gates on the buses' paths, which the estimate at global route read
+# as within the limit. The swap stage keeps every wire (and the extraction
+# of 5_2_route.spef still holds for it), so the design repair runs on those
+# values. The new guides come from an incremental global route; then every
+# signal and clock net loses its wires and is routed again from its guides
+# (below).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+read_constraints
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators > $build/reports/5_4_slew_before.rpt
+set file [open $build/reports/5_4_slew_before.rpt]
+puts "slew violations before repair: [regexp -all {VIOLATED} [read $file]]"
+close $file
+elapsed "extracted timing" 1
+
+set locations [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 5
+elapsed "design repair" 1
+
+# Only new and resized cells may move, so that every other cell keeps its
+# wires. A change of flavour alone keeps the cell's layout.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set changed 0
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]
+      || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+    incr changed
+    continue
+  }
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_legal
+connect_supplies
+
+# the nets of new, resized and moved cells lose their wires
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build/reports/5_4_slew_congestion.rpt
+elapsed "incremental global route"
+
+# detailed route of every net, from the guides
+# With only the 474 changed nets' wires taken away and the rest kept, the
+# router's first pass on the eleventh run had 17,987 violations after a
+# tenth of the die (29,821 in all on the empty layout), as the sixth run's
+# repair stage had found, so every signal and clock net loses its wires.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set report $build/reports/5_4_slew_drc.rpt
+file delete $report
+detailed_route -output_drc $report -output_maze $build/logs/slew_maze.log \
+  -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+elapsed "detailed route"
+
+check_routed 5_4_slew $report
+connect_supplies
+write_db $build/5_4_slew.odb

@@ -8,7 +8,7 @@ scheduler. The top level is `sbuf_slice`. The bank partition `sbuf_bank` holds
 256 cells in five 256x128 SRAM macros and two 64x64 register files, and is
 hardened once and placed eight times.
 
-![routed slice, run 9's layout with its two router markers (final stage made by hand)](runs/sbuf_slice_route.png)
+![routed slice, run 11's final layout](runs/sbuf_slice_route.png)
 
 The design is not signed off. The bank is routed to GDS and its whole
 `signoff run` passes every check but the mutants, which stay open: rebuilt
@@ -18,34 +18,29 @@ sbuf_bank (not signed off): 27 passed; open: mutants`, setup +2.581 ps and
 hold +2.731 ps, the figures of run P in `runs/signoff.csv`, and its timing
 views and abstract came out identical to those in `views/sbuf_bank`.
 
-The slice's latest whole sign-off is of its seventh run (RTL of commit
-e39895b): `SIGNOFF FAIL sbuf_slice (not signed off): 24 passed; failed:
-levels, record; open: rtl, ir, slack, electrical`, with setup -78.1 ps at SS,
-DRC, LVS, routing, equivalence and the gate-level runs passing
-(runs/sbuf_slice_route.rst). The ninth run, with SLVT swaps at global route
-and after routing, missed setup by 20.4 ps inside the top on a database
-with two router markers, read by hand, and `signoff run --only
-slack,electrical,ir,power` on it passed the static drop (VDD 1.91%, VSS
-1.54%) and missed setup by 39.1 ps into a bank, with 153 pins over the slew
-limit at SS.
+The slice's latest whole sign-off is of its eleventh run (RTL of commit
+08a6fde, stage scripts of commit 16c0fdf, the final database made from the
+swap stage's): `SIGNOFF FAIL sbuf_slice (not signed off): 25 passed;
+failed: slack; open: rtl, electrical, levels`. Every timing item of the
+slack check passed, setup +6.3 ps and hold +5.8 ps over 44,426 endpoints in
+both modes and at every corner; the check failed only because the ninth
+run's pending setup row no longer matched a miss, and that row is now
+removed. DRC, LVS, routing, static drop (VDD 1.91%, VSS 1.54%), clocks,
+equivalence, the gate-level runs and the bench pass. Open are 371 pins over
+the slew limit at SS (electrical), the register matching of the `rtl` check,
+and `levels`, since the bank's run is open on its mutants. The project's
+flat timing reads the same layout 4.2 ps short of setup at SS on one bus
+path into bank 3 (8 endpoints), with hold met in both modes at both
+corners (runs/sbuf_slice_route.rst, eleventh run).
 
-The tenth run carries the registered port requests (finding L6 of
-`doc/design_review.rst`) and the ring crossing's changes (L7 to L10: `core_up`
-returned low by the ring node, whole-sample ring reads, the status sample held
-across a core reset, synchroniser pairs kept together in the scan chains). It
-ended global route at -2.8 ps (TNS -2.8 ps) and +10.0 ps of hold, with no
-overflow. Its detailed routing had not converged when it was stopped (the
-fifteenth of its 25 passes left 154 violations, all in one 8 by 3.5 um box
-of dense logic and hold buffers in the top column at the die's west edge,
-and the eighteenth 1,025), so it has no routed result and no sign-off. Flat timing on its global-route estimate
-reads hold at SS of +30.4 ps overall and over 60 ps across the bank
-boundary. Every figure below names the run that made it.
+The RTL is frozen at commit 08a6fde. Any later RTL change needs a reason
+from a report, a review or a failing test, recorded with it.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup -20.4 ps, hold +3.7 ps (slice run 9 with two router markers, swap and final stages by hand, not signed off); -52.7 ps and +6.0 ps (slice run 8, `signoff run --only slack`); run 7's whole `signoff run` -78.1 ps and +4.6 ps, flat timing across both levels -78.1 ps and +3.3 ps; slice run 10 at global route -2.8 ps and +10.0 ps | bank `signoff run` at 08a6fde; slice runs 7 to 10, runs/sbuf_slice_route.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | bank routed: setup +2.6 ps, hold +2.7 ps; slice routed: setup +6.3 ps, hold +5.8 ps (slice run 11's whole `signoff run`, banks timed by their views); flat timing across both levels on the same layout -4.2 ps setup at SS and +3.4 ps hold at FF | bank `signoff run` at 08a6fde; slice run 11, runs/sbuf_slice_route.rst |
 | sustained egress, 96-byte packets | 400 Gb/s | 464 Gb/s | bench `+test=workload` |
 | single queue drain, 96-byte packets | 100 Gb/s | 154.7 Gb/s | bench `+test=drain` |
 | read latency, grant to egress | 9 cycles | 8, also on the bank's gate-level netlists | bench `+test=workload`, bank gatesim |
@@ -55,14 +50,14 @@ boundary. Every figure below names the run that made it.
 | DRR shares, equal quanta | equal | unicast 74.9, 66.67, 66.67% as configured; multicast at 64-byte packets 49.1% and 50.5% against 50% | bench `+test=drr` |
 | bank utilization | 48% at floorplan | 49.9% placed (run 6), 52% routed (run P, flow report) | runs/sbuf_bank_place.rst, runs/sbuf_bank_eco.rst |
 | channels between partitions | 10 um | 4.99 to 9.89 um between banks and rows | `make own-floorplan-figures` on the placed slice |
-| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 13.87% of 46,790 cells routed (run 7) | `make check-vt-bank`, `make check-vt-slice` |
-| clock insertion delay, both levels | 600 ps | 540.1 ps at SS on slice run 7's extracted layout with the committed bank views' build (own check); 543.1 ps on slice run 9's (final stage report) | `make own-clock-tree`, runs/sbuf_slice_route.rst |
-| clock skew, both levels | 100 ps | 91.5 ps at SS on the same layout, of which each bank's own spread is 87.5 to 87.6 ps (own check); 99.2 ps on slice run 9's (final stage report) | `make own-clock-tree`, `scripts/bank_clock_groups.tcl`, runs/sbuf_slice_route.rst |
-| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice run 9 on the mended grid: VDD 1.91% and VSS 1.54% pass (`signoff run --only slack,electrical,ir,power` on its final made by hand); runs 7 and 8 had VSS 5.09% and 5.08% on one channel rail fed only at its ends | `signoff run` on each |
-| DRC, LVS | clean | bank clean (run P); slice passes (run 7; DRC on the 436 of 2,176 windows that the check draws, with 19 rules that stock blocks break too not judged, among them M8.S.8 and M9.S.8, which run 7's grid broke 408 times and the grid stage now keeps) | `signoff run` on each |
+| SLVT share | 28% | bank 24.88% of 25,202 cells routed (run P), slice top 11.75% of 46,495 cells routed (run 11) | `make check-vt-bank`, `make check-vt-slice` |
+| clock insertion delay, both levels | 600 ps | 544.7 ps at SS on slice run 11's extracted layout with the bank's rebuilt netlist and SPEF (own check); 542.3 ps in the swap stage's report | `make own-clock-tree`, runs/sbuf_slice_route.rst |
+| clock skew, both levels | 100 ps | 95.3 ps at SS on the same layout (own check); 98.6 ps in the swap stage's report, with the banks' clock pins 322.8 to 328.6 ps | `make own-clock-tree`, runs/sbuf_slice_route.rst |
+| static IR drop | bank 1%, slice 2% per rail | bank passes (run P); slice run 11: VDD 1.91% and VSS 1.54% pass (whole `signoff run`); runs 7 and 8 had VSS 5.09% and 5.08% on one channel rail fed only at its ends | `signoff run` on each |
+| DRC, LVS | clean | bank clean (run P); slice passes (run 11; DRC on the 436 of 2,176 windows that the check draws, with 17 rules that stock blocks break too not judged) | `signoff run` on each |
 | mutants caught | 26 of 30, 14 of 20 control | slice 29/30 and 17/20 (CI on a8189f4; the new survivor is `view_pending` stuck at 1 in the scheduler's list-empty term, which now feeds only the underrun timer); bank 23/30 and 19/20 (run P) | `signoff run --only mutants`, in CI for the slice |
 | coverage | 90% lines and branches | passes on the slice (bank modules included) | `signoff run --only coverage`, in CI |
-| cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,790 top cells as routed (slice run 7), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
+| cells as placed | about 208,000 | about 248,000: 8 x 25,202 bank cells as routed (run P) and 46,495 top cells as routed (slice run 11), taps, fill and decaps left out | `make check-vt-bank`, `make check-vt-slice` |
 
 The eight banks were kept (`BANKS` = 8), since at 19,362 cells a bank and
 39,415 for the top the slice was already below the estimate of 208,000 at the
@@ -72,40 +67,42 @@ first synthesis.
 
 Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
 
-- The slice's setup still misses. On the seventh run's extracted layout it
-  missed by 78.1 ps (1,426 endpoints), mostly on paths from the scheduler's
-  candidates through the grant into the queue pointers, the allocator and
-  the row launch, which run up and down the top column. Fitted wire
-  capacitance at global route (eighth run, -52.7 ps), SLVT swaps and a
-  second repair round there, and SLVT swaps after routing with every wire
-  kept (ninth run, -20.4 ps, TNS -618.4 ps, read by hand on a database with
-  two router markers) have closed most of it. The registered port
-  requests (L6) shorten the grant paths themselves; the tenth run, which
-  carries them, reached -2.8 ps at global route against the ninth run's
-  -3.8 ps, and its routed timing is not known yet. The fuller repair
-  stage after routing (`make slice-eco`) has never finished a run: the sixth run's repair lost its gains when every
-  net was routed again.
-- The ninth run's route stage stopped on two 3 nm M3 shorts between one
-  net and the edge of a VDD via stack's M3 pad in the top column, which
-  the router's repair with a blockage on each marker's box did not clear
-  (the seventh run met the same kind). The repair now blocks every supply
-  shape on the marker's layer within a pitch of the marker, grown by one
-  pitch and then by three; the blockage was computed at the ninth run's
-  boxes on the power grid (43.611 to 43.773 um by 175.444 to 175.553 um
-  for the first), but no routing run has yet met a marker with it.
-- The tenth run's detailed routing stalled in one box of the top column at
-  the die's west edge, where cells fill 79% of the area (hold buffers of the ingress inputs
-  among them); the next run must spread it before routing.
-- Slice run 9's skew over both levels is 99.2 ps at SS in its final stage
-  report, 0.8 ps inside the limit. On the tenth run's global-route
-  estimate `make own-clock-tree` reads 104.3 ps, over the limit: the banks'
-  clock pins spread 15.6 ps between positions on top of each bank's own
-  88.6 ps, and the latest sink is at 594.2 ps against the 600 ps limit.
-- Flat timing now judges hold at SS as well as at FF, in both modes
-  (`make own-flat-timing`, bad case `own-flat-hold-bad`), but has not yet
-  run on a routed layout. On the tenth run's global-route estimate it
-  reads +30.4 ps at SS, with over 60 ps across the bank boundary, and
-  -7.9 ps at FF on three ingress inputs.
+- The slice's setup margin is thin at both levels. Sign-off, which times
+  the banks by their views, reads +6.3 ps on the eleventh run; the project's
+  flat timing, with each bank's own netlist and SPEF, reads -4.2 ps on the
+  path from `g_row[0].u_launch.east_np_bank[0]` into bank 3's read index
+  (8 endpoints), and the bus plan puts every segment of row 0's eastbound
+  bus at -2.0 ps on that path. Where the two readings part has not been
+  traced. The setup came from the registered port requests (L6), SLVT
+  swaps at global route and on the extracted layout, and fitted wire
+  capacitance at global route; the fuller repair stage after routing
+  (`make slice-eco`) has never finished a run.
+- 371 pins are over the 320 ps slew limit at SS on the eleventh run (worst
+  416.5 ps on `g_row[1].u_launch.east_wr_data[303]/D`): long nets of the
+  row registers, the row capture registers' scan links and gates on the
+  launch data paths, which the estimate at global route read as within the
+  limit. No repair after routing has been signed off yet. The slew repair
+  stage (`make slice-slew`, `flow/slice/slew.tcl`) found 216 such nets on
+  the eleventh run's swap database and buffered them (242 buffers, 16 cells
+  resized); routing only their 474 nets beside the kept wires gave 17,987
+  violations after a tenth of the router's first pass, so the stage now
+  routes every net again from its guides, and that run has not yet ended.
+- The route stage's marker repair (a blockage over the supply shapes near
+  each marker, one pitch and then three) has not met a marker in a routing
+  run: the ninth and seventh runs stopped on M3 shorts against VDD via
+  stacks, and the eleventh run's router cleared its own such markers by
+  its twenty-second pass.
+- Detailed routing of the top column depends on its local density. The
+  tenth run stalled with 154 markers in one 8 by 3.5 um box where the
+  crowded-edge blockage, then 25 um deep, had pushed logic west to 635
+  signal pins in a 5 um tile; at 15 um the eleventh run's densest tiles
+  held 712 pins at most, 6 of them over 550, and routing converged.
+- The skew over both levels passes with 4.7 ps to spare (95.3 ps, own
+  check on the eleventh run). The banks' clock pins come out in a
+  different order on extraction than on the global-route estimate, so
+  the swap stage evens them on the extracted layout by moving early bank
+  taps to LVT (the eleventh run: taps 0 and 1, the pins then 322.8 to
+  328.6 ps); each bank adds its own 88.6 ps.
 - After a core reset of two or three cycles the core's copies of the
   writable registers return up to 74 cycles after the release
   (`bench_core_reset_resend_cycles`), since `core_up` waits for the ring
@@ -132,7 +129,10 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   route. Its first route stage was killed by the kernel for lack of memory
   after 62 minutes while test compilations ran beside it (the router
   peaked at 26.1 GB of the machine's 47), so detailed routing must run
-  with little else beside it.
+  with little else beside it. The eleventh run took 8, 7 and 23 minutes to
+  the end of global route, 76 minutes for the route stage alone on
+  fourteen threads (26.3 GB at its peak), 6 minutes from extraction to
+  GDS, and 40 minutes for its whole sign-off on fourteen jobs.
 - The slice's routing depends on the partial blockages beside the west
   banks' crowded pins: the third run, without them, kept 6,035 markers after
   six passes in that box.
@@ -145,8 +145,8 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   the bank. A trial of split, balanced branches in the bank narrowed its
   flip-flops but moved them away from the SRAMs and cost 30 ps of setup,
   and was not adopted (runs/sbuf_bank_route.rst).
-- The slice's static drop passed on run 9's mended grid (VDD 1.91%, VSS
-  1.54%), whose M8 and M9 straps are 1.4 um wide, 1 um apart, with a 2.2 um
+- The slice's static drop passes on the eleventh run (VDD 1.91%, VSS
+  1.54%, whole sign-off) with the grid mended for run 9, whose M8 and M9 straps are 1.4 um wide, 1 um apart, with a 2.2 um
   halo on the bank grid; run 7's VSS rail of the central channel had
   dropped 5.09%. Whether DRC now keeps M8.S.8 and M9.S.8 (not judged by
   sign-off) has not been run.
@@ -160,18 +160,14 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   and bit select in the injection register would reach them, but the design
   is not changed to catch a mutant, so they stay listed in `signoff/pending`.
 - The bank's hold slack is +2.7 ps at its SRAM inputs on its own; flat
-  timing with run P's banks read +3.5 ps there on estimated slice wires.
-- The RTL is not frozen. Commit e39895b captures the next-pointer
-  fields beside the scheduler, registers the allocator's bank choice and
-  gives the queues a one-hot grant, every cycle unchanged; on the seventh
-  run the next-pointer register no longer starts a failing path (1,585
-  endpoints in the sixth run) and the ingress header's paths no longer
-  fail. A grant register ahead of the row launch (the architecture's spare
-  read cycle) would reach only the 28 failing row launch endpoints, since
-  the rest end in the queue manager and the allocator. The registered port
-  requests (L6) followed, with the bench's figures unchanged, and then the
-  ring crossing's changes (L7 to L9); the RTL freeze waits for the tenth
-  run's routed result.
+  timing on the eleventh run's extracted layout reads +3.4 ps at FF there
+  (bank 6's write data into an SRAM).
+- The RTL changes that led to the freeze: commit e39895b captures the
+  next-pointer fields beside the scheduler, registers the allocator's bank
+  choice and gives the queues a one-hot grant, every cycle unchanged; the
+  registered port requests (L6) followed, with the bench's figures
+  unchanged, then the ring crossing's changes (L7 to L10, commit de04e16)
+  and the assertion's wait for the first reset (08a6fde).
 
 ## Using it
 
@@ -188,7 +184,7 @@ models.
 | `make model` | both Murphi models (outside CI) |
 | `make bank-final bank-views` | the bank to GDS and its abstract and timing views |
 | `make bank-views-commit` | copies the bank's abstract and timing views into `views/sbuf_bank`, which the slice's flow and sign-off read; the bank's `signoff run` checks that its build gives them again |
-| `make slice-route slice-swap slice-eco slice-final` | the slice's detailed routing, SLVT swaps on the extracted layout with every wire kept (`slice-swap`), the fuller repair on the extracted layout (SLVT swaps, slew, setup and hold repair, then every net routed again from its guides, `slice-eco`) and the final database and GDS from the swap stage's database; `SLICE_FINAL_FROM=eco` or `route` makes it from the repair's or the routed database instead |
+| `make slice-route slice-swap slice-slew slice-eco slice-final` | the slice's detailed routing, bank tap flavours and SLVT swaps on the extracted layout with every wire kept (`slice-swap`), slew repair on the swap stage's database with every net routed again from its guides (`slice-slew`), the fuller repair on the extracted layout (SLVT swaps, slew, setup and hold repair, then every net routed again, `slice-eco`) and the final database and GDS from the swap stage's database; `SLICE_FINAL_FROM=slew`, `eco` or `route` makes it from the slew repair's, the fuller repair's or the routed database instead |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
 | `make own-checks`, `check-xprop`, `check-scan-slice`, `check-vt-bank` | the project's own checks of targets that `signoff` does not measure (flat setup at SS and flat hold at SS and FF, clock tree across both levels, channels and utilization, bus plan, synchroniser first stages loaded only by their second stages, four-state reset, scan shift, SLVT share) |
 
