@@ -135,7 +135,7 @@ $(SLICE)/5_2_route.spef: $(SLICE)/extract.hash | $(SLICE)/5_2_route.odb
 
 # repair after routing, which routes the nets it changed
 $(SLICE)/eco.hash: $(SLICE)/extract.hash FORCE
-	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/slvt.tcl flow/slice/eco.tcl,)
+	$(call stamp,$(SLICE)/extract.hash flow/slice/setup.tcl flow/slice/slvt.tcl flow/slice/eco_procs.tcl flow/slice/eco.tcl,)
 
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.hash | $(SLICE)/5_2_route.spef
 	$(call slice_stage,eco,$(SLICE_ROUTE_THREADS))

@@ -25,12 +25,8 @@ elapsed "extracted timing"
 # values and the nets of resized cells are routed again below, so setup is
 # repaired with a margin of 5 ps. The swaps and repairs happen inside the
 # incremental global route, which routes the nets they change.
-set locations [dict create]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+source flow/slice/eco_procs.tcl
+lassign [cell_snapshot] locations masters
 global_route -start_incremental
 
 source flow/slice/slvt.tcl
@@ -57,46 +53,13 @@ write_timing_report 5_3_eco_repaired
 # legal placement
 # Only new and resized cells may move, so that every other cell keeps its
 # wires. A change of flavour alone keeps the cell's layout.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-
-set changed 0
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]
-      || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
-    incr changed
-    continue
-  }
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-  dict set statuses $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_legal
-connect_supplies
+set changed [place_changed_cells $masters]
 
 # new guides
 # The incremental global route gives new guides to the nets of new, resized
 # and moved cells, which are counted here; every net loses its wires before
 # the detailed route below.
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
-      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
+set nets [changed_nets $locations $masters]
 puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_3_eco_congestion.rpt
@@ -108,12 +71,7 @@ elapsed "incremental global route"
 # 9,543 (285 on the empty layout), so the stage was stopped. Every signal
 # and clock net now loses its wires and keeps its guides, which the route
 # stage's router took to no marker in nine passes.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_signal_wires
 set report $build/reports/5_3_eco_drc.rpt
 file delete $report
 detailed_route -output_drc $report -output_maze $build/logs/eco_maze.log \
