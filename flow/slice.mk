@@ -153,7 +153,7 @@ slice-swap: $(SLICE)/5_3_swap.odb
 
 # slew repair on the swap stage's database, routing only the nets it changes
 $(SLICE)/slew.hash: $(SLICE)/swap.hash FORCE
-	$(call stamp,$(SLICE)/swap.hash flow/slice/setup.tcl flow/slice/slew.tcl,)
+	$(call stamp,$(SLICE)/swap.hash flow/slice/setup.tcl flow/slice/eco_procs.tcl flow/slice/slew.tcl,)
 
 $(SLICE)/5_4_slew.odb: $(SLICE)/slew.hash | $(SLICE)/5_3_swap.odb
 	$(call slice_stage,slew,$(SLICE_ROUTE_THREADS))

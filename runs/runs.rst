@@ -740,6 +740,15 @@ The run records give the paths and the reasons.
      - 0
      - sign-off DRC passes
      - 188,270, macros included (final stage report)
+   * - slice slew 11, slew repair on the swap database, every net routed again (``flow/slice/slew.tcl`` at 3756c6e)
+     - slice
+     - detailed routing after design repair (4,816 s), stopped on its marker
+     - +6.3 (before rerouting)
+     - 0
+     - +5.8 (before rerouting)
+     - 0
+     - 1 router marker after 25 passes, M3 spacing to VSS at (21.945, 191.953) um
+     - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine
 whose build folder was empty (stage times from ``make bank-final
@@ -837,3 +846,7 @@ final database (2,407 s) ended ``SIGNOFF FAIL sbuf_slice (not signed off):
 met (setup +6.3 ps, hold +5.8 ps) and the slack check failed only on a
 pending row that no longer matched, now removed; DRC, LVS, routing and the
 static drop passed (:doc:`sbuf_slice_route`).
+A slew repair stage then buffered the 216 nets that it found over the slew
+limit on the swap stage's extracted values and routed every net again from
+its guides; it ended its 25 passes with one M3 spacing marker to VSS and
+has no final or sign-off (:doc:`sbuf_slice_route`).

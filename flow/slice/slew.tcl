@@ -27,54 +27,16 @@ puts "slew violations before repair: [regexp -all {VIOLATED} [read $file]]"
 close $file
 elapsed "extracted timing" 1
 
-set locations [dict create]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+source flow/slice/eco_procs.tcl
+lassign [cell_snapshot] locations masters
 global_route -start_incremental
 repair_design -slew_margin 5
 elapsed "design repair" 1
 
 # Only new and resized cells may move, so that every other cell keeps its
 # wires. A change of flavour alone keeps the cell's layout.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-set changed 0
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]
-      || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
-    incr changed
-    continue
-  }
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-  dict set statuses $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_legal
-connect_supplies
-
-# the nets of new, resized and moved cells lose their wires
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
-      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
+set changed [place_changed_cells $masters]
+set nets [changed_nets $locations $masters]
 puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build/reports/5_4_slew_congestion.rpt
@@ -83,14 +45,11 @@ elapsed "incremental global route"
 # detailed route of every net, from the guides
 # With only the 474 changed nets' wires taken away and the rest kept, the
 # router's first pass on the eleventh run had 17,987 violations after a
-# tenth of the die (29,821 in all on the empty layout), as the sixth run's
-# repair stage had found, so every signal and clock net loses its wires.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# tenth of the die, against 10,660 at that point on the route stage's empty
+# layout, and it was stopped there; the sixth run's repair stage had kept
+# 9,543 after four passes that way. So every signal and clock net loses its
+# wires; from there the eleventh run's first pass had 12,878 at a tenth.
+destroy_signal_wires
 
 set report $build/reports/5_4_slew_drc.rpt
 file delete $report

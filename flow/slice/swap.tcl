@@ -14,15 +14,15 @@ write_timing_report 5_3_swap_extracted
 elapsed "extracted timing" 1
 
 # bank clock taps
-# The westmost branch point of the trunk also drives the column's run and
-# two reset taps, so its bank taps come out later than the others: on the
-# eleventh run's global-route estimate the banks' clock pins arrived at
-# 361.3, 355.2, 351.6 and 351.3 ps by position at SS, and `make
-# own-clock-tree` read 101.5 ps of skew over both levels, of which 10 ps is
-# that spread. A tap buffer moved from SLVT to LVT, which keeps its
-# footprint and wires, arrives about 10 ps later there (361.6 and 361.3 ps
-# for positions 2 and 3). Each tap whose banks' pins arrive more than half
-# that before the latest bank's is moved, unless hold then fails.
+# The banks' clock pins arrive up to about 10 ps apart between positions, in
+# an order that extraction changes: on the eleventh run's global-route
+# estimate position 0 came latest (361.3, 355.2, 351.6 and 351.3 ps at SS,
+# and `make own-clock-tree` read 101.5 ps of skew over both levels), on its
+# extracted layout position 2 (317.9, 318.6, 324.8 and 322.9 ps). A delay
+# buffer, about 21 ps, is too coarse for that. A tap buffer moved from SLVT
+# to LVT keeps its footprint and wires and arrives about 10 ps later at SS,
+# so each tap whose banks' pins arrive more than half that before the latest
+# bank's is moved here, on the extracted layout, unless hold then fails.
 source flow/slice/clock.tcl
 proc bank_tap_arrivals {} {
   ::clock_arrival::measure clk

@@ -82,11 +82,12 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   row registers, the row capture registers' scan links and gates on the
   launch data paths, which the estimate at global route read as within the
   limit. No repair after routing has been signed off yet. The slew repair
-  stage (`make slice-slew`, `flow/slice/slew.tcl`) found 216 such nets on
-  the eleventh run's swap database and buffered them (242 buffers, 16 cells
-  resized); routing only their 474 nets beside the kept wires gave 17,987
-  violations after a tenth of the router's first pass, so the stage now
-  routes every net again from its guides, and that run has not yet ended.
+  stage (`make slice-slew`, `flow/slice/slew.tcl`, run at commit 3756c6e)
+  buffered the 216 nets it found on the eleventh run's swap database (242
+  buffers, 16 cells resized) and routed every net again from its guides:
+  after 25 passes (4,816 s into the stage) one M3 spacing marker to VSS remained at
+  (21.945, 191.953) um, so the stage wrote only its unclean database and
+  has no final or sign-off. The stage has no marker repair of its own yet.
 - The route stage's marker repair (a blockage over the supply shapes near
   each marker, one pitch and then three) has not met a marker in a routing
   run: the ninth and seventh runs stopped on M3 shorts against VDD via
