@@ -88,6 +88,11 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   after 25 passes (4,816 s into the stage) one M3 spacing marker to VSS remained at
   (21.945, 191.953) um, so the stage wrote only its unclean database and
   has no final or sign-off. The stage has no marker repair of its own yet.
+  Run by hand on that database, the route stage's marker repair cleared
+  the marker (1,566 s); `signoff run --only slack,electrical` on a final
+  made from it by hand found 62 pins over the limit at SS, 62 of them scan
+  enable pins of the row capture registers (worst 522.9 ps), and setup
+  -1.6 ps on one endpoint, so it is a trial only (runs/sbuf_slice_route.rst).
 - The route stage's marker repair (a blockage over the supply shapes near
   each marker, one pitch and then three) has not met a marker in a routing
   run: the ninth and seventh runs stopped on M3 shorts against VDD via
