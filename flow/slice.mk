@@ -151,7 +151,7 @@ $(SLICE)/5_3_swap.odb: $(SLICE)/swap.hash | $(SLICE)/5_2_route.spef
 
 slice-swap: $(SLICE)/5_3_swap.odb
 
-# slew repair on the swap stage's database, routing only the nets it changes
+# slew repair on the swap stage's database, every net routed again from its guides
 $(SLICE)/slew.hash: $(SLICE)/swap.hash FORCE
 	$(call stamp,$(SLICE)/swap.hash flow/slice/setup.tcl flow/slice/eco_procs.tcl flow/slice/slew.tcl,)
 

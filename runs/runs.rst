@@ -740,6 +740,15 @@ The run records give the paths and the reasons.
      - 0
      - sign-off DRC passes
      - 188,270, macros included (final stage report)
+   * - slice slew 11a, slew repair with the untouched nets' wires kept (first version of ``flow/slice/slew.tcl``, not committed in that form)
+     - slice
+     - detailed routing after design repair, stopped by hand in its first pass
+     - +6.3 (before rerouting)
+     - 0
+     - +5.8 (before rerouting)
+     - 0
+     - 17,987 violations after a tenth of the first pass (10,660 at that point in the route stage)
+     - not read
    * - slice slew 11, slew repair on the swap database, every net routed again (``flow/slice/slew.tcl`` at 3756c6e)
      - slice
      - detailed routing after design repair (4,816 s), stopped on its marker
@@ -748,6 +757,15 @@ The run records give the paths and the reasons.
      - +5.8 (before rerouting)
      - 0
      - 1 router marker after 25 passes, M3 spacing to VSS at (21.945, 191.953) um
+     - not read
+   * - slice slew 11 trial, the route stage's marker repair by hand on its unclean database, final by hand in a scratch folder
+     - slice
+     - marker repair (1,566 s), final, ``signoff run --only slack,electrical`` on a scratch toml
+     - -1.6 (sign-off, 1 endpoint)
+     - -1.6 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0 router markers after 9 passes; 62 slew misses at SS, 62 on scan enable pins
      - not read
 
 The bank was rebuilt from synthesis at commit d3bfa53 on a new machine

@@ -50,34 +50,13 @@ repair_hold
 elapsed "hold repair" 1
 write_timing_report 5_3_eco_repaired
 
-# legal placement
+# legal placement, new guides and detailed routing
 # Only new and resized cells may move, so that every other cell keeps its
-# wires. A change of flavour alone keeps the cell's layout.
-set changed [place_changed_cells $masters]
-
-# new guides
-# The incremental global route gives new guides to the nets of new, resized
-# and moved cells, which are counted here; every net loses its wires before
-# the detailed route below.
-set nets [changed_nets $locations $masters]
-puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-elapsed "incremental global route"
-
-# detailed route of every net, from the new guides
+# wires; a change of flavour alone keeps the cell's layout. The incremental
+# global route gives new guides to the nets of new, resized and moved cells.
 # With the untouched nets' wires kept, the router's first pass on the sixth
 # run found 65,386 violations (22,013 on the empty layout) and its fourth
 # 9,543 (285 on the empty layout), so the stage was stopped. Every signal
 # and clock net now loses its wires and keeps its guides, which the route
 # stage's router took to no marker in nine passes.
-destroy_signal_wires
-set report $build/reports/5_3_eco_drc.rpt
-file delete $report
-detailed_route -output_drc $report -output_maze $build/logs/eco_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
-elapsed "detailed route"
-
-check_routed 5_3_eco $report
-connect_supplies
-write_db $build/5_3_eco.odb
+reroute_changed_cells 5_3_eco $locations $masters

@@ -71,3 +71,29 @@ proc destroy_signal_wires {} {
     }
   }
 }
+
+# The end of a stage that changed cells inside an incremental global route
+# (opened by the caller): new and resized cells are legalised with every
+# other cell locked, the incremental route gives their nets new guides, and
+# every signal and clock net is then routed again from its guides. Writes
+# STAGE.odb, or STAGE_unclean.odb and an error if the router leaves markers.
+proc reroute_changed_cells {stage locations masters} {
+  global build
+  set changed [place_changed_cells $masters]
+  set nets [changed_nets $locations $masters]
+  puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $build/reports/${stage}_congestion.rpt
+  elapsed "incremental global route"
+
+  destroy_signal_wires
+  set report $build/reports/${stage}_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -output_maze $build/logs/${stage}_maze.log \
+    -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+  elapsed "detailed route"
+
+  check_routed $stage $report
+  connect_supplies
+  write_db $build/$stage.odb
+}

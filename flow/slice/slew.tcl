@@ -34,29 +34,11 @@ repair_design -slew_margin 5
 elapsed "design repair" 1
 
 # Only new and resized cells may move, so that every other cell keeps its
-# wires. A change of flavour alone keeps the cell's layout.
-set changed [place_changed_cells $masters]
-set nets [changed_nets $locations $masters]
-puts "cells new or resized: $changed, nets on new, resized or moved cells: [dict size $nets]"
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build/reports/5_4_slew_congestion.rpt
-elapsed "incremental global route"
-
-# detailed route of every net, from the guides
-# With only the 474 changed nets' wires taken away and the rest kept, the
-# router's first pass on the eleventh run had 17,987 violations after a
-# tenth of the die, against 10,660 at that point on the route stage's empty
-# layout, and it was stopped there; the sixth run's repair stage had kept
-# 9,543 after four passes that way. So every signal and clock net loses its
-# wires; from there the eleventh run's first pass had 12,878 at a tenth.
-destroy_signal_wires
-
-set report $build/reports/5_4_slew_drc.rpt
-file delete $report
-detailed_route -output_drc $report -output_maze $build/logs/slew_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
-elapsed "detailed route"
-
-check_routed 5_4_slew $report
-connect_supplies
-write_db $build/5_4_slew.odb
+# wires; a change of flavour alone keeps the cell's layout. With only the 474
+# changed nets' wires taken away and the rest kept, the router's first pass
+# on the eleventh run had 17,987 violations after a tenth of the die, against
+# 10,660 at that point on the route stage's empty layout, and it was stopped
+# there; the sixth run's repair stage had kept 9,543 after four passes that
+# way. So every signal and clock net loses its wires; from there the
+# eleventh run's first pass had 12,878 at a tenth.
+reroute_changed_cells 5_4_slew $locations $masters

@@ -94,10 +94,12 @@ Each sign-off miss stands in `signoff/pending` with its figure. Beyond those:
   enable pins of the row capture registers (worst 522.9 ps), and setup
   -1.6 ps on one endpoint, so it is a trial only (runs/sbuf_slice_route.rst).
 - The route stage's marker repair (a blockage over the supply shapes near
-  each marker, one pitch and then three) has not met a marker in a routing
-  run: the ninth and seventh runs stopped on M3 shorts against VDD via
-  stacks, and the eleventh run's router cleared its own such markers by
-  its twenty-second pass.
+  each marker, one pitch and then three) has not met a marker inside a
+  routing run: the ninth and seventh runs stopped on M3 shorts against VDD
+  via stacks under the older, smaller blockage, and the eleventh run's
+  router cleared its own such markers by its twenty-second pass. Its only
+  use so far is the hand-run trial on the slew stage's database above,
+  where it cleared the one marker; the slew stage does not call it yet.
 - Detailed routing of the top column depends on its local density. The
   tenth run stalled with 154 markers in one 8 by 3.5 um box where the
   crowded-edge blockage, then 25 um deep, had pushed logic west to 635
